@@ -1,0 +1,14 @@
+package ppr_pkg;
+
+  // Filter length, 4..6
+  parameter int TAPS = 5;
+
+  parameter int LANES = 6;
+  parameter int SLOTS = 3;
+  parameter int CHANNELS = LANES * SLOTS;
+
+  parameter int SAMPLE_BITS = 12;
+  parameter int FILTER_BITS = 14;
+  parameter int WORD_BITS = 14;
+
+endpackage
