@@ -1,0 +1,16 @@
+// Integrated clock gate of the standard-cell library
+module ppr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gate_cell (
+    .GATE(enable),
+    .CLK(clk),
+    .SCE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
