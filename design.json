@@ -31,7 +31,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=vectors", "+test=saturation",
+                  "+test=registers", "+test=lanes", "+test=strobes", "+test=resets", "+test=reset_length",
+                  "+test=resets +seed=2", "+test=reset_length +seed=3"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ppr_model.py",
