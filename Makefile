@@ -1,0 +1,87 @@
+# Piapiac-PPR build: OpenROAD-flow-scripts on IHP SG13G2, one target per stage
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export TMPDIR ?= /tmp
+
+WORK = $(CURDIR)/build/flow
+RESULTS = $(WORK)/results/ihp-sg13g2/ppr/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK)
+
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+RTL = $(wildcard rtl/*.sv)
+DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
+
+.PHONY: all synth floorplan place cts route final early check-floorplan ci clean-flow
+all: final
+
+# Stages. Each saves its database under build/flow/results, and restarts from the one before
+# when only its own settings or hooks have changed.
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.checked
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/1_synth.odb: $(RTL) $(DESIGN_SETTINGS) flow/synthesis.mk
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	@grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(WORK)/reports/ihp-sg13g2/ppr/base/synth_stat.txt
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk flow/pins.tcl flow/macros.tcl \
+  flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl \
+  flow/connect_supplies.tcl
+	$(ORFS) do-place
+
+# Placement checks in each mode: unmatched constraints, unconstrained endpoints, illegal
+# SRAMs and unconnected supplies stop the flow here
+$(RESULTS)/3_place.checked: $(RESULTS)/3_place.odb flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
+	for mode in func shift; do \
+	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=flow/ppr_$$mode.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	    MACRO_PLACE_HALO="$$($(ORFS) print-MACRO_PLACE_HALO | sed -n 's/^MACRO_PLACE_HALO: //p')" \
+	    openroad -no_init -exit flow/check_place.tcl > $(WORK)/check_place_$$mode.log 2>&1 \
+	    || { tail -40 $(WORK)/check_place_$$mode.log; exit 1; }; \
+	done
+	touch $@
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.checked flow/cts.mk flow/post_cts.tcl
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) gds
+
+# Constraints and taps of the placed design, judged by signoff
+early: $(RESULTS)/3_place.checked
+	signoff run signoff/ppr.toml --early $(RESULTS)/3_place.odb --out $(WORK)/early
+
+# Floorplan and scan targets of the placed design and of the flow's settings
+check-floorplan: $(RESULTS)/3_place.checked
+	$(ORFS) print-DIE_AREA print-CORE_AREA print-MACRO_PLACE_HALO print-MIN_ROUTING_LAYER \
+	  print-MAX_ROUTING_LAYER > $(WORK)/settings.txt
+	DB=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def openroad -no_init -exit flow/export_def.tcl > $(WORK)/export_def.log 2>&1
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --settings $(WORK)/settings.txt \
+	  $(addprefix --lef ,$(LEFS))
+
+# Landing checks: tests, the early sign-off groups, and the flow through placement
+ci:
+	python3 -m pytest -q tests scripts
+	signoff run signoff/ppr.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,65 @@
+include = "signoff/ppr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ppr/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ppr/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ppr/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ppr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ppr_shift.sdc"]
+
+# Compute reset. In shift, test_mode bypasses ppr_reset_sync and the tester drives the flops'
+# resets directly, timed as an input on clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer during scan, and rst_n is then timed as an input on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters only the two-flop ppr_reset_sync on clk, whose second flop resets the compute domain"
+
+# Bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.request"]
+reason = "four-phase request from the fabric side, two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.acknowledge"]
+reason = "four-phase acknowledge from the compute side, two flops on ahb_hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.access_address", "bridge.access_write", "bridge.access_wdata"]
+reason = "held transfer, loaded as the request rises and read on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge.fabric_rdata", "bridge.held_error"]
+reason = "held response, loaded as the acknowledge rises and read on ahb_hclk only after the synchronized acknowledge"
+
+# Compute domain in reset, seen by the fabric side
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge.compute_running"]
+reason = "compute-in-reset status, two flops on ahb_hclk. The slave answers ERROR while it reads low."
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
