@@ -19,7 +19,7 @@ Points where the specification leaves room, as the model settles them:
 - Writes are masked to the register's width. An ERROR read returns 0 as its data.
 """
 
-TAPS_DEFAULT = 5
+TAPS_DEFAULT = 4
 TAPS_RANGE = (4, 6)
 LANES = 6
 SLOTS = 3

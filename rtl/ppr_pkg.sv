@@ -1,7 +1,7 @@
 package ppr_pkg;
 
   // Filter length, 4..6
-  parameter int TAPS = 5;
+  parameter int TAPS = 4;
 
   parameter int LANES = 6;
   parameter int SLOTS = 3;

@@ -3,6 +3,7 @@
 import copy
 import filecmp
 import os
+import re
 import subprocess
 import sys
 
@@ -22,9 +23,11 @@ def coeff(values):
     return sum(v << (4 * k) for k, v in enumerate(values))
 
 
-def block_with(config, tables=None):
-    """A block with channel config {channel: [six values]} and table words {(lane, word): data}."""
-    ppr = m.Ppr()
+def block_with(config, tables=None, taps=5):
+    """A block with channel config {channel: [six values]} and table words {(lane, word): data}.
+
+    The hand-worked cases below are worked for five taps unless they say otherwise."""
+    ppr = m.Ppr(taps=taps)
     for channel, values in config.items():
         for index, value in enumerate(values):
             assert ppr.write(m.config_address(channel, index), value) == m.OKAY
@@ -175,7 +178,7 @@ def test_word_packing():
 # Register map
 
 def test_identifier_and_reset_values():
-    ppr = m.Ppr()
+    ppr = m.Ppr(taps=5)
     assert ppr.read(m.ID_ADDRESS) == (m.OKAY, 0x50520105)
     assert m.Ppr(taps=6).read(m.ID_ADDRESS) == (m.OKAY, 0x50520106)
     for address in (0x4, 0x8, 0xC, 0x10, 0x400, 0x634):
@@ -191,7 +194,7 @@ def test_unmapped_addresses(address):
 
 
 def test_read_only_writes():
-    ppr = m.Ppr()
+    ppr = m.Ppr(taps=5)
     for address in (m.ID_ADDRESS, m.LANE_STATUS_ADDRESS, m.CROSSING_COUNT_ADDRESS):
         assert ppr.write(address, 0xFFFFFFFF) == m.ERROR
     assert ppr.read(m.ID_ADDRESS) == (m.OKAY, 0x50520105)
@@ -209,7 +212,7 @@ def test_size_and_alignment():
 
 
 def test_register_widths():
-    ppr = m.Ppr()
+    ppr = m.Ppr(taps=5)
     expected = [0xFFF, 0xFFFFF, 0x3, 0x3FFF, 0xFFF, 0xFFF]
     for index, value in enumerate(expected):
         assert ppr.write(0x0400 + 0x20 * 17 + 4 * index, 0xFFFFFFFF) == m.OKAY
@@ -510,3 +513,20 @@ def test_case_file_format():
             assert lines[-1] == "f" * 64
         else:
             assert lines[-1] == "0" * 64
+
+
+def test_default_taps_matches_the_package():
+    package = open(os.path.join(HERE, "..", "rtl", "ppr_pkg.sv")).read()
+    taps = int(re.search(r"parameter int TAPS = (\d+);", package).group(1))
+    assert m.TAPS_DEFAULT == taps
+
+
+def test_peak_arming_with_four_taps():
+    # Channel 0: y = x. A bump at crossing 3 is decided with sample 4, one short of arming.
+    config = {0: [0, coeff([1, 0, 0, 0]), 0, 0, 4095, 4095]}
+    for bump, flagged in ((3, False), (4, True)):
+        ppr = block_with(config, LINEAR_LOW_WORDS, taps=4)
+        ppr.write(m.LANE_ENABLE_ADDRESS, 0x01)
+        outputs = [ppr.strobe(samples({0: 10 if n == bump else 0})) for n in range(8)]
+        peaks = [n for n, words in enumerate(outputs) if words[0] & 0x1000]
+        assert peaks == ([bump + 1] if flagged else [])
