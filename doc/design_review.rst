@@ -27,7 +27,7 @@ fix was needed. The specification is written with these fixes in.
        the old OUT words repeated, and the frozen crossings came out as new ones after the
        next enable.
      - high
-     - Disabling stops only IN, and the lane drains for 11 cycles before it reads disabled.
+     - Disabling stops only IN, and the lane drains for 12 cycles before it reads disabled.
        Enabling clears every valid bit and history, and a disabled lane's words are zero.
      - bench run ``lanes``
    * - R3

@@ -137,9 +137,11 @@ the next, and reads 0 while the compute domain is in reset.
 AHB-Lite slave
 ==============
 
-A transfer starts when ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready`` are high at an
-``ahb_hclk`` edge. IDLE and BUSY look alike here (``ahb_htrans`` low) and are not transfers.
-SEQ is treated as NONSEQ, so a burst is a sequence of single transfers. The slave serves one
+A transfer is taken at an ``ahb_hclk`` edge at which ``ahb_hsel``, ``ahb_htrans`` and
+``ahb_hready`` are high and the slave's own ``ahb_hreadyout`` is high. As usual in AHB
+pipelining, a transfer whose address phase falls in the second ERROR cycle or the final OKAY
+cycle is taken. IDLE and BUSY look alike here (``ahb_htrans`` low) and are not transfers. SEQ
+is treated as NONSEQ, so a burst is a sequence of single transfers. The slave serves one
 transfer at a time.
 
 .. list-table::
@@ -165,10 +167,29 @@ transfer at a time.
      - 1
 
 Every transfer that reaches the compute side, whether it ends OKAY or ERROR, takes wait states
-while the request and acknowledge cross their two-flop synchronizers. The number of wait states
-is not fixed. ``ahb_hrdata`` is valid only in the final cycle of an OKAY read, and its value at
-other times is not specified. A write that ends in ERROR changes nothing, except in the reset
-cases given below.
+while the request and acknowledge cross their two-flop synchronizers. Their number depends on
+the phase between the clocks and is not bounded by a fixed figure. Measured on the RTL at the
+nominal clocks, the counts are as follows, and they are not guaranteed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Wait states
+     - Followed by
+   * - OKAY
+     - 6
+     - one OKAY cycle
+   * - ERROR decided on the compute side
+     - 5
+     - two ERROR cycles
+   * - ERROR decided on the fabric side
+     - 0
+     - two ERROR cycles
+
+``ahb_hrdata`` holds the data of the last OKAY read (0 after a fabric reset) and is not updated
+by an ERROR. The testbench checks it only in the final cycle of an OKAY read. A write that ends
+in ERROR changes nothing, except in the reset cases given below.
 
 A transfer gets ERROR in these cases:
 
@@ -190,11 +211,17 @@ A transfer gets ERROR in these cases:
    * - table access to lane L while LANE_ENABLE[L] = 1 or LANE_STATUS[L] = 1
      - compute side
 
+The compute side decides its ERROR cases when it executes the access, about three ``clk``
+edges after it sees the request, so the busy check of a table access uses LANE_ENABLE[L] and
+LANE_STATUS[L] as they are then.
+
 Registers
 =========
 
-Addresses are byte addresses. Unused bits read 0 and are ignored on write. All read-write
-registers reset to 0, and reads return the value written.
+Addresses are byte addresses. Unused bits read 0 and are ignored on write, so a LANE_ENABLE
+write uses ``ahb_hwdata[5:0]`` and a configuration register reads back the written value
+masked to its width. A STATUS write with bit 0 clear ends OKAY and changes nothing. All
+read-write registers reset to 0.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -211,7 +238,8 @@ registers reset to 0, and reads return the value written.
      - RO
      - [31:0]
      - fixed
-     - 0x5052 in [31:16], version 0x01 in [15:8], TAPS in [7:0] (0x50520105 for five taps)
+     - 0x5052 in [31:16], version 0x01 in [15:8], TAPS in [7:0] (0x50520105 for five taps),
+       so software and testbenches read the filter length here
    * - 0x0004
      - LANE_ENABLE
      - RW
@@ -329,8 +357,8 @@ Each lane's SRAM holds the tables of its three slots. Slot p is channel 3L+p.
      - unused by the function, readable and writable
 
 The word format and the way a crossing picks its word are given in the specification, section
-Table lookup and interpolation. The SRAM contents are undefined at power-up and are kept
-through either reset.
+Table lookup and interpolation. The SRAM contents are undefined at power-up. What a reset
+does to them is given in the specification, section Transfers cut by a reset.
 
 A table is loaded by clearing LANE_ENABLE[L], reading LANE_STATUS until bit L is 0, writing
 the words and setting LANE_ENABLE[L] again.
@@ -360,8 +388,8 @@ Where requests meet
    * - Case
      - Outcome
    * - LANE_ENABLE write and an accepted strobe
-     - A strobe sees the value held before its edge. A write that completed before the strobe
-       cycle applies to that strobe. A strobe during the write's transfer sees either value.
+     - While strobes run, the write takes effect at one of the strobes inside the transfer's
+       window. A write that completed before a strobe's cycle applies to that strobe.
    * - LANE_STATUS read and a lane state change
      - The read returns the state before or after the change.
    * - Table access and a LANE_ENABLE write
@@ -380,12 +408,11 @@ Where requests meet
    * - Configuration write and an IDLE or draining lane
      - Accepted, and used by the crossings that follow.
    * - Early strobe and the last accepted strobe
-     - The early strobe is ignored, sets EARLY_STROBE, is not counted, gives no output load
-       and does not restart the spacing.
+     - The early strobe is ignored, sets EARLY_STROBE, is not counted and gives no output
+       load.
    * - Enable requested during drain
      - LANE_ENABLE reads the new value at once, and the lane starts at the first accepted
-       strobe after it is IDLE (edge E0d+13 or later, see the specification, section Lane
-       states).
+       strobe after it is IDLE (the specification, section Lane states).
    * - Enable withdrawn and requested again between two strobes
      - Only the value held at the next accepted strobe counts.
    * - STATUS write-one-to-clear and a new early strobe in the same cycle
@@ -393,8 +420,7 @@ Where requests meet
    * - CROSSING_COUNT read and a strobe in the same cycle
      - The read returns the count either before or after that strobe.
    * - Strobe while the compute domain is in reset
-     - Ignored, not counted, and EARLY_STROBE is not set. The first strobe after the reset
-       is accepted.
+     - Ignored (the specification, section Compute reset).
    * - AHB transfer while the compute domain is in reset
      - ERROR, see Resets and transfers.
 
@@ -443,9 +469,9 @@ the held address with the held data, or not at all.
        compute domain in reset, and a request raised before it sees the reset ends in ERROR.
    * - ``rst_n``
      - any
-     - A register that was written is cleared by the reset, and a table word keeps the old or
-       the new word. Transfers get ERROR until the fabric side sees the release, two to three
-       ``ahb_hclk`` edges after the compute domain leaves reset.
+     - Transfers get ERROR until the fabric side sees the release (the specification,
+       section Compute reset). What a cut write leaves is given in the specification, section
+       Transfers cut by a reset.
    * - both
      - any
      - Each side behaves as after its own reset, with releases in either order. A transfer
