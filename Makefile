@@ -17,8 +17,32 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route final early check-floorplan ci clean-flow
+.PHONY: all synth floorplan place cts route final early check-floorplan ci clean-flow picture FORCE
 all: final
+
+# Stage inputs are judged by content, because a fresh checkout gives every file a new date.
+# Each stamp is rewritten only when the hash of its stage's inputs changes.
+STAMPS = $(WORK)/inputs
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $(2) | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_INPUTS = $(RTL) design.json $(DESIGN_SETTINGS) flow/synthesis.mk
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/tracks.tcl \
+  flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl flow/connect_supplies.tcl
+CHECK_INPUTS = flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
+ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,check,$(CHECK_INPUTS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 
 # Stages. Each saves its database under build/flow/results, and restarts from the one before
 # when only its own settings or hooks have changed.
@@ -29,22 +53,20 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/1_synth.odb: $(RTL) $(DESIGN_SETTINGS) flow/synthesis.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	@grep -m1 -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(WORK)/reports/ihp-sg13g2/ppr/base/synth_stat.txt
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.mk flow/pins.tcl flow/macros.tcl \
-  flow/rows.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl \
-  flow/connect_supplies.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) do-place
 
 # Placement checks in each mode: unmatched constraints, unconstrained endpoints, illegal
 # SRAMs and unconnected supplies stop the flow here
-$(RESULTS)/3_place.checked: $(RESULTS)/3_place.odb flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
+$(RESULTS)/3_place.checked: $(RESULTS)/3_place.odb $(STAMPS)/check.sha
 	for mode in func shift; do \
 	  CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=flow/ppr_$$mode.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
 	    MACRO_PLACE_HALO="$$($(ORFS) print-MACRO_PLACE_HALO | sed -n 's/^MACRO_PLACE_HALO: //p')" \
@@ -53,10 +75,10 @@ $(RESULTS)/3_place.checked: $(RESULTS)/3_place.odb flow/check_place.tcl flow/ppr
 	done
 	touch $@
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.checked flow/cts.mk flow/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.checked $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
@@ -75,10 +97,16 @@ check-floorplan: $(RESULTS)/3_place.checked
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --settings $(WORK)/settings.txt \
 	  $(addprefix --lef ,$(LEFS))
 
+# Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
+# as PICTURE
+picture:
+	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))
+
 # Landing checks: tests, the early sign-off groups, and the flow through placement
 ci:
 	python3 -m pytest -q tests scripts
-	signoff run signoff/ppr.toml --only lock,design,bench
+	signoff run signoff/ppr.toml --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -39,7 +39,7 @@
   "model": "model/ppr_model.py",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/ppr_func.sdc", "flow/ppr_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/ppr_func.sdc"]},
   "goal": {"figure": "placed_cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -4,18 +4,17 @@
 export REMOVE_ABC_BUFFERS = 1
 
 # Outline. The core is sized for 56% of standard-cell plus SRAM area at the routed design,
-# from the first full synthesis (TAPS = 5):
-#   standard cells without ABC buffers          552,300 um2
-#   scan, 6,125 flops of 49.0 grown to 63.5      88,900 um2
-#   clock tree and repair, 15% of the above      96,200 um2
+# from the synthesis at TAPS = 4:
+#   standard cells without ABC buffers          511,000 um2
+#   scan, 5,807 flops of 49.0 grown to 63.5      84,200 um2
+#   clock tree and repair, 15% of the above      89,300 um2
 #   six SRAMs of 416.64 x 191.34 um             478,300 um2
-#   total 1,215,700 um2, over 0.56 gives a core of 2,170,900 um2
-# At 3:2 that is 1,804.8 x 1,202.04 um (3,760 sites of 0.48 um by 318 rows of 3.78 um). The
+#   total 1,162,800 um2, over 0.56 gives a core of 2,076,400 um2
+# At 3:2 that is 1,764.96 x 1,175.58 um (3,677 sites of 0.48 um by 311 rows of 3.78 um). The
 # die is 3:2 as well, with the core 33.12 um in from the sides and 22.68 um (six rows) in from
-# the south edge, since the rows start on multiples of their height. Placement then sits
-# near 53%, before the tree and repair.
-export DIE_AREA = 0 0 1871.04 1247.36
-export CORE_AREA = 33.12 22.68 1837.92 1224.72
+# the south edge, since the rows start on multiples of their height.
+export DIE_AREA = 0 0 1831.20 1220.80
+export CORE_AREA = 33.12 22.68 1798.08 1198.26
 
 # Pins by edge, in channel order
 export LOAD_ADDITIONAL_FILES = 0
