@@ -17,7 +17,7 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route final early check-floorplan ci clean-flow picture FORCE
+.PHONY: all synth floorplan place cts route final early check-floorplan reset-paths timing-report ci clean-flow picture FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -99,6 +99,23 @@ check-floorplan: $(RESULTS)/3_place.checked
 
 # Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
 # as PICTURE
+# Timed assertion of the compute reset into clock-gate enables and SRAM pins, on the newest
+# database of a stage (REPORT_DB), through the flops' clear arcs
+REPORT_DB ?= $(RESULTS)/3_place.odb
+reset-paths:
+	WORK=$(WORK) ODB=$(REPORT_DB) PLATFORM_DIR=$(PLATFORM) SRAM_LEF=$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	  SRAM_SLOW_LIB=$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  SRAM_FAST_LIB=$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	  openroad -no_init -exit scripts/reset_paths.tcl > $(WORK)/reset_paths.log 2>&1 \
+	  || { grep -E '^(FAIL|max|min|reset)' $(WORK)/reset_paths.log; exit 1; }
+	grep -E '^(max|min|reset)' $(WORK)/reset_paths.log
+
+# Slack summary of a saved database in the functional mode
+timing-report:
+	ODB=$(REPORT_DB) SDC=flow/ppr_func.sdc PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) \
+	  openroad -no_init -exit flow/report_timing.tcl > $(WORK)/timing_report.log 2>&1
+	grep -E '^(worst slack|tns)' $(WORK)/timing_report.log
+
 picture:
 	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
 	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))

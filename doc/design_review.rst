@@ -100,8 +100,10 @@ Further cases were found by reading the plan and the requirements after the revi
        enable, and so corrupt a table word.
      - high
      - The assertion of ``rst_n`` is synchronized as well as its release, and the SRAM
-       address, data and write-enable registers carry no reset.
-     - bench run ``resets``, timing of the reset-to-SRAM paths
+       address, data and write-enable registers carry no reset. Both are done. The reset
+       still reaches 125 other clock-gate enables late, and that part is open.
+     - bench runs ``resets`` and ``reset_length``, the reset-path timing check (fails at
+       present on 125 enables other than the SRAM clock gates)
    * - S2
      - The plan did not define how the saturation unit assigns a crossing, so the model and
        the RTL could disagree.

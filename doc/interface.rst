@@ -238,7 +238,7 @@ read-write registers reset to 0.
      - RO
      - [31:0]
      - fixed
-     - 0x5052 in [31:16], version 0x01 in [15:8], TAPS in [7:0] (0x50520105 for five taps),
+     - 0x5052 in [31:16], version 0x01 in [15:8], TAPS in [7:0] (0x50520104 for four taps),
        so software and testbenches read the filter length here
    * - 0x0004
      - LANE_ENABLE
