@@ -17,7 +17,7 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route final early check-floorplan reset-paths timing-report ci clean-flow picture FORCE
+.PHONY: all synth floorplan place cts route final early check-floorplan reset-paths reset-x timing-report ci clean-flow picture FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -109,6 +109,11 @@ reset-paths:
 	  openroad -no_init -exit scripts/reset_paths.tcl > $(WORK)/reset_paths.log 2>&1 \
 	  || { grep -E '^(FAIL|max|min|reset)' $(WORK)/reset_paths.log; exit 1; }
 	grep -E '^(max|min|reset)' $(WORK)/reset_paths.log
+
+# Four-state simulation in Icarus with the kit's SRAM and clock-gate models, in which no output
+# may be unknown after the resets
+reset-x:
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/reset_x.py --out $(CURDIR)/build/reset_x
 
 # Slack summary of a saved database in the functional mode
 timing-report:
