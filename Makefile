@@ -17,7 +17,7 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route final early check-floorplan reset-paths reset-x timing-report ci clean-flow picture FORCE
+.PHONY: all synth floorplan place cts route final early check-floorplan reset-paths reset-x timing-report scan-shift gate-coverage ci clean-flow picture FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -97,8 +97,6 @@ check-floorplan: $(RESULTS)/3_place.checked
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --settings $(WORK)/settings.txt \
 	  $(addprefix --lef ,$(LEFS))
 
-# Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
-# as PICTURE
 # Timed assertion of the compute reset into clock-gate enables and SRAM pins, on the newest
 # database of a stage (REPORT_DB), through the flops' clear arcs
 REPORT_DB ?= $(RESULTS)/3_place.odb
@@ -121,6 +119,17 @@ timing-report:
 	  openroad -no_init -exit flow/report_timing.tcl > $(WORK)/timing_report.log 2>&1
 	grep -E '^(worst slack|tns)' $(WORK)/timing_report.log
 
+# Scan chains of a saved database (REPORT_DB), traced in its netlist and flushed in a
+# gate-level simulation at the shift period
+scan-shift:
+	python3 scripts/scan_shift.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CURDIR)/build/scan/shift
+
+# Share of flip-flops behind clock gates in a saved database (REPORT_DB)
+gate-coverage:
+	python3 scripts/gate_coverage.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CURDIR)/build/scan/coverage
+
+# Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
+# as PICTURE
 picture:
 	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
 	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))
