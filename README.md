@@ -28,26 +28,30 @@ The design is not signed off: it has been taken through placement at its chosen 
 | Latency, sample after the peak to trigger output | at most 15 cycles | 11 | bench run workload |
 | Placed cells | about 32,000 (estimate) | 36,249 at TAPS 4, 13% over | run 2 |
 | Outline and utilization | 3:2, 56% | 1,831.20 x 1,220.80 um die, 53.6% at placement | run 2 |
-| Flip-flops behind clock gates | at least 90% | not yet measured on the netlist | |
+| Flip-flops behind clock gates | at least 90% | 98.66% (5,729 of 5,807), `make gate-coverage` on the placed database | run 2 |
+| Scan | full scan, eight chains | 816 x 6, 812 and 99 flops, all shift in order at 40 ns (`make scan-shift`, placed database, no delays) | run 2 |
 | Idle and partial power | at most 15% and 45% of full load | not yet measured | |
 | Static IR drop | at most 2% per rail | not yet measured | |
 | DRC, LVS, antennas | clean | not yet run (run 1 routed with no router violations at TAPS 5) | |
 
 ## What is closed and what is open
 
-Closed, and checked in CI:
+Closed (CI runs the first three items and the placement on every landing):
 
 - The reference model and its tests; the twelve testbench runs against the model's vectors and
-  the bench's own arithmetic; coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`
-  passes at TAPS 4).
+  the bench's own arithmetic; mutants (`signoff run --only lock,design,bench,mutants`). Coverage
+  also passes (90% of lines and branches) but joins CI at RTL freeze.
 - The constraints of both modes (`signoff run --early` passes lock, sdc, constrained and
   exceptions on the placed database) and the floorplan and scan targets of the placed design.
+- The four-state Icarus simulation (`make reset-x`): no output is unknown after either reset.
 - Placement at TAPS 4 meets setup at the slow corner with 1.00 ns to spare.
+- Scan shift through all eight chains and clock-gate coverage on the placed netlist. These need
+  the placed database and run outside CI; their own tests on small netlists run in CI.
 
 Open:
 
-- Clock tree, routing, GDS and a full sign-off run at TAPS 4, with the power, IR-drop,
-  clock-gate coverage, scan-shift and four-state reset scripts.
+- Clock tree, routing, GDS and a full sign-off run at TAPS 4, with the power, IR-drop and
+  current-density scripts, and scan shift and gate coverage again on the final netlist.
 - The timed assertion of the compute reset (`make reset-paths`): the SRAM clock gates meet and
   no SRAM pin is reached, but 125 other clock-gate enables miss by up to 3.05 ns at placement,
   because the reset net is buffered for slew only. It stands in `signoff/pending`.
@@ -67,7 +71,8 @@ pictures, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model tests, floorplan-check tests, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks, `signoff run --early` and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage each, from the saved database before it |
-| `make timing-report`, `make reset-paths`, `make picture` | slack summary, the reset-assertion check and a layout picture of a saved database (`REPORT_DB=`, `PICTURE_DB=`) |
+| `make timing-report`, `make reset-paths`, `make scan-shift`, `make gate-coverage`, `make picture` | slack summary, the reset-assertion check, the scan-shift simulation, the clock-gate count and a layout picture of a saved database (`REPORT_DB=`, `PICTURE_DB=`) |
+| `make reset-x` | the four-state reset simulation in Icarus |
 | `python3 tests/gen_cases.py` | writes the vectors in `tests/cases/` from the reference model |
 
 The specification is `doc/specification.rst`, the interface `doc/interface.rst`, and the
