@@ -34,5 +34,13 @@ counted as standard-cell plus SRAM area over the core.
      - not run
      - not run
      - 36,249 placed, 53.6%
+   * - `3 <run3-taps4-first-route.rst>`_
+     - TAPS 4, commit 1a30807
+     - GDS
+     - -0.35 / -0.52 extracted; 0 / 0 at global route
+     - -0.04
+     - 0
+     - 0 (router)
+     - 60% with repair cells
 
 Pictures are in img/, drawn with ``make picture``.
