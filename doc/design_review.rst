@@ -99,11 +99,12 @@ Further cases were found by reading the plan and the requirements after the revi
        address hold window, or cut the SRAM clock pulse short through the clock gate's
        enable, and so corrupt a table word.
      - high
-     - The assertion of ``rst_n`` is synchronized as well as its release, and the SRAM
-       address, data and write-enable registers carry no reset. Both are done. The reset
-       still reaches 125 other clock-gate enables late, and that part is open.
-     - bench runs ``resets`` and ``reset_length``, the reset-path timing check (fails at
-       present on 125 enables other than the SRAM clock gates)
+     - The assertion of ``rst_n`` is synchronized as well as its release. The SRAM address,
+       data and write-enable registers carry no reset, and the registers that feed clock-gate
+       enables are reset through their D inputs or carry no reset, so that every change the
+       reset makes near the SRAM is timed.
+     - bench runs ``resets`` and ``reset_length``, and the reset-path timing check (no miss
+       on the placed design)
    * - S2
      - The plan did not define how the saturation unit assigns a crossing, so the model and
        the RTL could disagree.

@@ -131,14 +131,22 @@ module ppr
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // lane_run is reset through D. As LANE_STATUS it takes part in the table decode of the
+  // register file, whose clock-gate enables must change only on a clk edge.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_run <= '0;
+    end else begin
+      lane_run <= lane_load | (lane_run & ~lane_last);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       lane_drain <= '0;
       lane_take <= '0;
       lane_start <= '0;
     end else begin
-      lane_run <= lane_load | (lane_run & ~lane_last);
       lane_drain <= lane_stop | (lane_drain & ~lane_last);
       lane_take <= lane_load;
       lane_start <= lane_load & ~lane_run;

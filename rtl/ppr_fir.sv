@@ -202,11 +202,10 @@ module ppr_fir
       fir_next = shifted[FILTER_BITS-1:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      fir_y <= '0;
-    else
-      fir_y <= fir_next;
+  // fir_y carries no reset. It is read only together with the FIR stage codes, and it feeds
+  // the lookup decision, a clock-gate enable that a reset must not move between edges.
+  always_ff @(posedge clk) begin
+    fir_y <= fir_next;
   end
 
 endmodule

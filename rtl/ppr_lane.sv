@@ -68,10 +68,11 @@ module ppr_lane
   logic ram_flagged;
   logic [31:0] cap_word;
 
-  // Lane clock
+  // Lane clock. It also runs during reset, for the FIR stage registers that are reset
+  // through D.
   ppr_clock_gate lane_gate (
     .clk(clk),
-    .enable(run),
+    .enable(run || !rst_n),
     .scan_en(scan_en),
     .gated_clk(lane_clk)
   );
@@ -130,9 +131,6 @@ module ppr_lane
       mac_code <= '0;
       mac_history_code <= '0;
       mac_armed <= 1'b0;
-      fir_code <= '0;
-      fir_history_code <= '0;
-      fir_armed <= 1'b0;
     end else begin
       sel_code <= feed_code;
       sel_history_code <= feed_code & {SLOTS{~feed_start}};
@@ -142,6 +140,18 @@ module ppr_lane
       mac_code <= sel_code;
       mac_history_code <= sel_history_code;
       mac_armed <= sel_peak_armed;
+    end
+  end
+
+  // The FIR stage codes drive the lookup decision, which is the enable of the SRAM request
+  // and fraction clock gates. They are reset through D so that this enable changes only on
+  // a clk edge.
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      fir_code <= '0;
+      fir_history_code <= '0;
+      fir_armed <= 1'b0;
+    end else begin
       fir_code <= mac_code;
       fir_history_code <= mac_history_code;
       fir_armed <= mac_armed;

@@ -28,6 +28,7 @@ module ppr_lane_config
 
   for (genvar p = 0; p < SLOTS; p++) begin : slot
     logic [WORDS-1:0] word_write;
+    logic [WORDS-1:0] word_enable;
     logic [WORDS-1:0] word_clk;
     logic [SAMPLE_BITS-1:0] pedestal_word;
     logic [4*TAPS-1:0] coeff_word;
@@ -39,10 +40,11 @@ module ppr_lane_config
     // Word clock gates
     for (genvar i = 0; i < WORDS; i++) begin : word
       assign word_write[i] = config_write && config_slot == 2'(p) && config_index == 3'(i);
+      assign word_enable[i] = word_write[i] || (3'(i) == PEAK_THRESHOLD && !rst_n);
 
       ppr_clock_gate gate (
         .clk(clk),
-        .enable(word_write[i]),
+        .enable(word_enable[i]),
         .scan_en(scan_en),
         .gated_clk(word_clk[i])
       );
@@ -70,7 +72,9 @@ module ppr_lane_config
         shift_word <= config_wdata[1:0];
     end
 
-    always_ff @(posedge word_clk[PEAK_THRESHOLD] or negedge rst_n) begin
+    // The threshold is part of the lookup decision, the enable of the SRAM request gate, so it
+    // is reset through D. Its gate is held open during reset for that.
+    always_ff @(posedge word_clk[PEAK_THRESHOLD]) begin
       if (!rst_n)
         threshold_word <= '0;
       else

@@ -59,14 +59,12 @@ module ppr_peak
       .gated_clk(history_clk)
     );
 
-    always_ff @(posedge history_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        candidate <= '0;
-        preceding <= '0;
-      end else begin
-        candidate <= fir_y;
-        preceding <= fir_candidate;
-      end
+    // The history carries no reset. A starting crossing reads it as zero through the history
+    // code and overwrites both words, so nothing from before the start is used, and a reset
+    // cannot move the lookup decision between edges.
+    always_ff @(posedge history_clk) begin
+      candidate <= fir_y;
+      preceding <= fir_candidate;
     end
 
     assign candidate_values[p] = candidate;

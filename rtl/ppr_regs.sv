@@ -86,19 +86,23 @@ module ppr_regs
     .gated_clk (capture_clk)
   );
 
+  // Direction and address carry no reset. They are read only while captured or table_waiting
+  // is set, and they decode into clock-gate enables, which a reset must not move between edges.
+  always_ff @(posedge capture_clk) begin
+    write <= access_write;
+    address <= access_address;
+  end
+
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write <= 1'b0;
-      address <= '0;
       wdata <= '0;
     end else begin
-      write <= access_write;
-      address <= access_address;
       wdata <= access_wdata;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Reset through D, so that the decoded enables change only on a clk edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       captured <= 1'b0;
     end else begin
@@ -164,7 +168,7 @@ module ppr_regs
   assign response_done = (captured & ~table_start) | (table_waiting & table_done_selected);
   assign response_error = captured & access_error;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_waiting <= 1'b0;
     end else begin
@@ -201,18 +205,23 @@ module ppr_regs
   assign table_address = address[8:0];
   assign table_wdata = wdata;
 
-  // LANE_ENABLE and STATUS. An early strobe in the cycle of a clearing write wins, so that
-  // no early strobe is ever lost.
+  // LANE_ENABLE and STATUS. LANE_ENABLE takes part in the table decode and is reset through D
+  // like captured. An early strobe in the cycle of a clearing write wins, so that no early
+  // strobe is ever lost.
   assign global_write = captured & write & global_hit & ~access_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_enable <= '0;
+    end else if (global_write & (address[2:0] == LANE_ENABLE)) begin
+      lane_enable <= wdata[LANES-1:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_enable <= '0;
       early_strobe <= 1'b0;
     end else begin
-      if (global_write & (address[2:0] == LANE_ENABLE)) begin
-        lane_enable <= wdata[LANES-1:0];
-      end
       if (strobe_early) begin
         early_strobe <= 1'b1;
       end else if (global_write & (address[2:0] == STATUS) & wdata[0]) begin

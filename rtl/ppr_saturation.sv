@@ -142,15 +142,20 @@ module ppr_saturation
     end
   end
 
-  // FIR
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // FIR. The saturated flag is part of the lookup decision, a clock-gate enable, so it is
+  // reset through D on the lane clock, which runs during reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       fir_saturated <= 1'b0;
-      fir_slope <= '0;
-    end else begin
+    else
       fir_saturated <= mac_saturated;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fir_slope <= '0;
+    else
       fir_slope <= mac_slope;
-    end
   end
 
 endmodule

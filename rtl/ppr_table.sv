@@ -59,17 +59,23 @@ module ppr_table (
     request_wdata <= table_wdata;
   end
 
-  // Table access sequence
+  // Table access sequence. table_done is reset through D, since the register file decodes it
+  // into the response clock-gate enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_access <= 1'b0;
       table_capture <= 1'b0;
-      table_done <= 1'b0;
     end else begin
       table_access <= table_request;
       table_capture <= table_access;
-      table_done <= table_capture;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      table_done <= 1'b0;
+    else
+      table_done <= table_capture;
   end
 
   // SRAM

@@ -42,5 +42,15 @@ counted as standard-cell plus SRAM area over the core.
      - 0
      - 0 (router)
      - 60% with repair cells
+   * - `4 <run4-taps4-reset-fix.rst>`_
+     - TAPS 4 and the reset fix, the commit that adds its record
+     - detailed placement
+     - 0 / 0 (worst +0.99)
+     - -0.55 before the tree
+     - not run
+     - not run
+     - 37,088 placed, 54.1%
 
 Pictures are in img/, drawn with ``make picture``.
+
+Run 4 supersedes run 2 as the placement of record.

@@ -9,9 +9,9 @@ Configuration and tables load over AHB-Lite on a 50 MHz fabric clock. The block 
 (module `ppr`), built on IHP SG13G2 with six `RM_IHPSG13_1P_512x32_c2_bm_bist` macros and
 OpenROAD-flow-scripts, and judged by `signoff`.
 
-<img src="runs/img/placed.png" width="480" alt="Placed layout, run 2">
+<img src="runs/img/placed.png" width="480" alt="Placed layout, run 4">
 
-*Placed layout of run 2 (TAPS 4): six SRAMs in three columns facing the back-end band, lane
+*Placed layout of run 4 (TAPS 4): six SRAMs in three columns facing the back-end band, lane
 logic to the south, input registers along the south pins, output registers along the east.*
 
 ## Targets and results
@@ -21,18 +21,18 @@ The design is not signed off: it has been taken through placement at its chosen 
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, slow corner setup | 8.3166 ns | WNS 0, worst slack +1.00 ns at placement, ideal clocks | run 2, commit 1a30807 |
-| Fabric clock, slow corner setup | 20 ns | worst slack +8.80 ns at placement | run 2 |
-| Hold, fast corner | met | not yet measured at TAPS 4 (run 1 at TAPS 5: +0.03 ns after the tree) | run 1 |
-| Throughput | 3 channels per lane per crossing | 3.000 | bench run workload, commit e2284a0 |
+| Compute clock, slow corner setup | 8.3166 ns | WNS 0, worst slack +0.99 ns at placement, ideal clocks (run 3 routed: -0.35 ns extracted, before any closure work) | run 4 |
+| Fabric clock, slow corner setup | 20 ns | worst slack +9.00 ns at placement | run 4 |
+| Hold, fast corner | met | -0.04 ns on the first routed pass (run 3), not yet closed | run 3 |
+| Throughput | 3 channels per lane per crossing | 3.000 | bench run workload, on the RTL of run 4 |
 | Latency, sample after the peak to trigger output | at most 15 cycles | 11 | bench run workload |
-| Placed cells | about 32,000 (estimate) | 36,249 at TAPS 4, 13% over | run 2 |
-| Outline and utilization | 3:2, 56% | 1,831.20 x 1,220.80 um die, 53.6% at placement | run 2 |
-| Flip-flops behind clock gates | at least 90% | 98.66% (5,729 of 5,807), `make gate-coverage` on the placed database | run 2 |
-| Scan | full scan, eight chains | 816 x 6, 812 and 99 flops, all shift in order at 40 ns (`make scan-shift`, placed database, no delays) | run 2 |
+| Placed cells | about 32,000 (estimate) | 37,088 at TAPS 4, 16% over (922 of them tie cells) | run 4 |
+| Outline and utilization | 3:2, 56% | 1,831.20 x 1,220.80 um die, 54.1% at placement | run 4 |
+| Flip-flops behind clock gates | at least 90% | 98.67% (5,801 of 5,879), `make gate-coverage` on the placed database | run 4 |
+| Scan | full scan, eight chains | 826 x 6, 824 and 99 flops, all shift in order at 40 ns (`make scan-shift`, placed database, no delays) | run 4 |
 | Idle and partial power | at most 15% and 45% of full load | not yet measured | |
 | Static IR drop | at most 2% per rail | not yet measured | |
-| DRC, LVS, antennas | clean | not yet run (run 1 routed with no router violations at TAPS 5) | |
+| DRC, LVS, antennas | clean | not yet run by sign-off (run 3 routed with no router or antenna violations) | run 3 |
 
 ## What is closed and what is open
 
@@ -44,7 +44,9 @@ Closed (CI runs the first three items and the placement on every landing):
 - The constraints of both modes (`signoff run --early` passes lock, sdc, constrained and
   exceptions on the placed database) and the floorplan and scan targets of the placed design.
 - The four-state Icarus simulation (`make reset-x`): no output is unknown after either reset.
-- Placement at TAPS 4 meets setup at the slow corner with 1.00 ns to spare.
+- Placement at TAPS 4 meets setup at the slow corner with 0.99 ns to spare.
+- The timed assertion of the compute reset (`make reset-paths`): no clock-gate enable or SRAM
+  pin is reached late (run 4).
 - Scan shift through all eight chains and clock-gate coverage on the placed netlist. These need
   the placed database and run outside CI; their own tests on small netlists run in CI.
 
@@ -52,11 +54,15 @@ Open:
 
 - Clock tree, routing, GDS and a full sign-off run at TAPS 4, with the power, IR-drop and
   current-density scripts, and scan shift and gate coverage again on the final netlist.
-- The timed assertion of the compute reset (`make reset-paths`): the SRAM clock gates meet and
-  no SRAM pin is reached, but 125 other clock-gate enables miss by up to 3.05 ns at placement,
-  because the reset net is buffered for slew only. It stands in `signoff/pending`.
-- Placed cells are 13% over the 32,000 estimate at the smallest filter length the architects
+- Timing closure after the tree: the first routed pass (run 3, before the reset fix) missed
+  setup by 0.35 ns and hold by 0.04 ns, with 360 large delay buffers at the root of the clk tree.
+- Placed cells are 16% over the 32,000 estimate at the smallest filter length the architects
   accept; no value of TAPS brings them within 10%.
+- One mutant survives: the removed reset of the MAC stage's slot code, which its own clock
+  clears within one cycle of any legal reset, so no port shows it.
+- The testbench judges `trig_strobe` in the first two clk edges of reset, before the reset
+  synchronizer has acted, which fails signoff's gate-level runs from random starts (seen on the
+  synthesized netlist, not yet in a full sign-off run).
 
 ## Tools
 
