@@ -220,6 +220,7 @@ module ppr_tb;
 
   // Clock edge bookkeeping
   longint clk_edges;
+  longint outputs_judged_from = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // Expected outputs
   output_t expectations[$];
@@ -990,7 +991,7 @@ module ppr_tb;
                        expectations[0].e0));
       void'(expectations.pop_front());
     end
-    if (trig_strobe) begin
+    if (trig_strobe && clk_edges >= outputs_judged_from) begin
       if (expectations.size() == 0 || clk_edges <= expectations[0].e0)
         fail($sformatf("trig_strobe at edge %0d with no accepted strobe pending", clk_edges));
       else begin
@@ -2801,6 +2802,7 @@ module ppr_tb;
   endtask
 
   task automatic initialise();
+    clk_edges = 0;
     clk = 1'b0;
     ahb_hclk = 1'b0;
     rst_n = 1'b0;
@@ -2913,10 +2915,14 @@ module ppr_tb;
     join_none
 
     // Power-on reset of both domains
+    // The compute flops start unknown and ppr_reset_sync clears them only at the second clk edge
+    // after rst_n falls, so we judge the outputs from the third edge on. The fabric checks need
+    // ahb_hresetn to have been low, which it is from time 0.
     compute_reset_low = 1'b1;
     compute_fall_time = 0.0;
     compute_rise_time = -1.0;
-    model_compute_reset(1);
+    outputs_judged_from = clk_edges + 3;
+    model_compute_reset(clk_edges);
     repeat (RESET_CLK_CYCLES + 8) @(posedge clk);
     @(negedge ahb_hclk);
     fabric_reset_release();

@@ -49,6 +49,8 @@ Closed (CI runs the first three items and the placement on every landing):
   pin is reached late (run 4).
 - Scan shift through all eight chains and clock-gate coverage on the placed netlist. These need
   the placed database and run outside CI; their own tests on small netlists run in CI.
+- Gate-level simulation (`signoff run --only gatesim`): all twelve runs pass from three random
+  starts and from all ones on the synthesized netlist of run 4, and on run 3's final netlist.
 
 Open:
 
@@ -60,9 +62,6 @@ Open:
   accept; no value of TAPS brings them within 10%.
 - One mutant survives: the removed reset of the MAC stage's slot code, which its own clock
   clears within one cycle of any legal reset, so no port shows it.
-- The testbench judges `trig_strobe` in the first two clk edges of reset, before the reset
-  synchronizer has acted, which fails signoff's gate-level runs from random starts (seen on the
-  synthesized netlist, not yet in a full sign-off run).
 
 ## Tools
 
