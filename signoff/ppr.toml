@@ -6,6 +6,12 @@ synth = "build/flow/results/ihp-sg13g2/ppr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/ppr/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/ppr/base/6_final.gds"
 
+# Full load is read over the strobes of the workload run, after configuration and table loads
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

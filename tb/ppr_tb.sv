@@ -213,6 +213,8 @@ module ppr_tb;
   bit taps_known = 1'b0;
   bit verbose = 1'b0;
   bit measure_window = 1'b0;
+  realtime strobes_from = 0.0;
+  realtime strobes_to = 0.0;
   bit file_mode = 1'b0;
   bit data_noise = 1'b0;
   bit ahb_noise = 1'b0;
@@ -1787,10 +1789,12 @@ module ppr_tb;
           ahb_engaged = 1'b0;
         end
         OP_STROBE: begin
+          if (file_mode && strobes_from == 0.0) strobes_from = $realtime;
           if ((operation.option & SOURCE_GIVEN) != 0) samples = given_samples.pop_front();
           else if ((operation.option & SOURCE_RANDOM) != 0) samples = random_samples();
           else samples = next_samples();
           strobe_after(operation.count, samples, operation.option[0]);
+          if (file_mode) strobes_to = $realtime;
         end
         OP_STREAM:
           for (int i = 0; i < operation.count; i++)
@@ -2779,6 +2783,13 @@ module ppr_tb;
 
   // End of run
 
+  // The strobes of a file case bound the window from which power is read
+  function automatic void power_window();
+    if (strobes_to <= strobes_from) fail("the case gave no strobe window for power");
+    $display("FIGURE power_from_ns %0.1f", strobes_from);
+    $display("FIGURE power_to_ns %0.1f", strobes_to);
+  endfunction
+
   task automatic finish_run(longint minimum_outputs, longint minimum_transfers);
     run_ops();
     idle_cycles(LATENCY_BUDGET + 4);
@@ -2947,6 +2958,7 @@ module ppr_tb;
     case (test_name)
       "workload": begin
         run_case("workload", 1'b1, 1'b1);
+        power_window();
         $display("FIGURE channels_per_lane_crossing %0.3f",
                  window_lanes > 0 ? real'(window_words) / real'(window_lanes) : 0.0);
         $display("FIGURE latency_cycles %0d", worst_latency);
@@ -2955,10 +2967,12 @@ module ppr_tb;
       end
       "partial": begin
         run_case("partial", 1'b1, 1'b0);
+        power_window();
         finish_run(500, 30);
       end
       "idle": begin
         run_case("idle", 1'b1, 1'b0);
+        power_window();
         finish_run(500, 10);
       end
       "vectors": begin
