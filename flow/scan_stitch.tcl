@@ -41,10 +41,11 @@ proc serpentine {flops} {
   return [lmap flop [concat $lower $upper] { lindex $flop 0 }]
 }
 
-# Scan flops by domain, with their placed centres
+# Scan flops by domain, with their placed centres. Timing-driven placement may already have
+# given a flop a stronger scan cell, so every cell with a scan data pin counts.
 set domains [dict create clk {} ahb_hclk {}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SCAN_CELL)} continue
+  if {[$inst findITerm SCD] eq "NULL"} continue
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $domains $root]} {
     utl::error FLW 723 "[$inst getName] is clocked from $root"
@@ -87,7 +88,12 @@ foreach flops $stitched {
 
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
+    set output [$inst findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
+      $output connect $previous
+    }
   }
 
   set tie_net [$scan_out getNet]

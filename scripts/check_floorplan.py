@@ -6,9 +6,11 @@ import re
 import sys
 
 SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-SCAN_CELL = "sg13g2_sdfrbpq_1"
+SCAN_CELL = re.compile(r"sg13g2_sdfrbpq_\d+$")
 UTILIZATION = 56.0
-UTILIZATION_BAND = 4.0
+# The outline holds the routed design at 56%. The tree, hold repair and antenna diodes come
+# after placement and added 5.8 points in run 5, so the placed design lies below the target.
+PLACED_GROWTH = 8.0
 CHAINS = 8
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 WIDE_TOP_METAL = 5.0
@@ -131,8 +133,9 @@ def check(design, masters, settings):
     area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                for c in components.values() if c["master"] in masters)
     utilization = 100.0 * area / (core_width * core_height)
-    if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
-        failures.append(f"utilization {utilization:.1f}% is outside {UTILIZATION:.0f} +- {UTILIZATION_BAND:.0f}%")
+    if not UTILIZATION - PLACED_GROWTH <= utilization <= UTILIZATION:
+        failures.append(f"utilization {utilization:.1f}% at placement is outside "
+                        f"{UTILIZATION - PLACED_GROWTH:.0f} to {UTILIZATION:.0f}%")
 
     # SRAMs: orientation by row, north row flush with the core top, three columns
     halo_x, halo_y = [float(v) for v in settings["MACRO_PLACE_HALO"].split()]
@@ -288,9 +291,9 @@ def check_scan(design, masters):
                     pending.append(outputs.get((inst, "X")))
         return found
 
-    flops = {name for name, c in components.items() if c["master"] == SCAN_CELL}
+    flops = {name for name, c in components.items() if SCAN_CELL.match(c["master"])}
     plain = sorted(name for name, c in components.items() if re.match(r"sg13g2_(dfr|sdf|dl[lh])", c["master"])
-                   and c["master"] != SCAN_CELL)
+                   and not SCAN_CELL.match(c["master"]))
     if plain:
         failures.append(f"{len(plain)} flops are not scan flops, {plain[0]} first")
     stitched = set()
@@ -319,8 +322,10 @@ def check_scan(design, masters):
             failures.append(f"chain {chain} ends on the synchronizer stage {order[-1]}")
     if ends != CHAINS:
         failures.append(f"{ends} scan chains stitched, {CHAINS} expected")
-    if stitched != flops:
+    if flops - stitched:
         failures.append(f"{len(flops - stitched)} scan flops are on no chain")
+    if stitched - flops:
+        failures.append(f"{len(stitched - flops)} cells on the chains are not scan flops")
     return failures
 
 

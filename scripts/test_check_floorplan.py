@@ -25,6 +25,22 @@ MACRO sg13g2_sdfrbpq_1
   PIN CLK DIRECTION INPUT ; END CLK
   PIN Q DIRECTION OUTPUT ; END Q
 END sg13g2_sdfrbpq_1
+MACRO sg13g2_sdfrbpq_2
+  CLASS CORE ;
+  SIZE 18.24 BY 3.78 ;
+  PIN D DIRECTION INPUT ; END D
+  PIN SCD DIRECTION INPUT ; END SCD
+  PIN SCE DIRECTION INPUT ; END SCE
+  PIN CLK DIRECTION INPUT ; END CLK
+  PIN Q DIRECTION OUTPUT ; END Q
+END sg13g2_sdfrbpq_2
+MACRO sg13g2_dfrbpq_1
+  CLASS CORE ;
+  SIZE 12.48 BY 3.78 ;
+  PIN D DIRECTION INPUT ; END D
+  PIN CLK DIRECTION INPUT ; END CLK
+  PIN Q DIRECTION OUTPUT ; END Q
+END sg13g2_dfrbpq_1
 MACRO sg13g2_buf_2
   CLASS CORE ;
   SIZE 2.88 BY 3.78 ;
@@ -189,3 +205,26 @@ def test_crowded_top_metal_fails(tmp_path):
     code, output = run(tmp_path, *layout(), straps={"VDD": [100.0], "VSS": [108.0]})
     assert code == 1
     assert "FAIL TopMetal2 lines of VDD and VSS stand 2.00 um apart over 1871.0 um" in output
+
+
+def test_upsized_scan_flop_passes(tmp_path):
+    components, pins, nets = layout()
+    components["chain_3_flop"] = ("sg13g2_sdfrbpq_2",) + components["chain_3_flop"][1:]
+    code, output = run(tmp_path, components, pins, nets)
+    assert code == 0, output
+
+
+def test_plain_flop_fails(tmp_path):
+    components, pins, nets = layout()
+    components["stray_flop"] = ("sg13g2_dfrbpq_1", 700.0, 520.0, "N")
+    code, output = run(tmp_path, components, pins, nets)
+    assert code == 1
+    assert "FAIL 1 flops are not scan flops, stray_flop first" in output
+
+
+def test_full_placement_fails(tmp_path):
+    components, pins, nets = layout()
+    components["logic_4"] = ("logic_block", 950.0, 40.0, "N")
+    code, output = run(tmp_path, components, pins, nets)
+    assert code == 1
+    assert "at placement is outside 48 to 56%" in output
