@@ -3,7 +3,18 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/sram_clock.tcl
+source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+
+# rst_n is asynchronous in the functional mode, where its hold is not timed, but the shift
+# mode times it as an input on clk into the synchronizer's first flop. A delay cell there
+# gives that hold, which the repair below cannot see.
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins reset_sync.first_stage*/D] \
+  -buffer_name reset_hold_delay -net_name reset_hold_net
+
 repair_timing_helper
+source $::env(FLOW_SCRIPTS)/sram_antenna.tcl
 detailed_placement
 global_connect
 check_placement -verbose
