@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 
-WORK = $(CURDIR)/build/flow
+WORK ?= $(CURDIR)/build/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/ppr/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK)
 
@@ -17,7 +17,8 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route final early check-floorplan reset-paths reset-x timing-report scan-shift gate-coverage ci clean-flow picture FORCE
+.PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report scan-shift \
+  gate-coverage power current-density tm2-spacing utilization signoff ci clean-flow picture FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -35,14 +36,16 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/rows.tcl
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl flow/connect_supplies.tcl
 CHECK_INPUTS = flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/sram_clock.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl flow/sram_antenna.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
+ECO_INPUTS = flow/eco.mk flow/extract.tcl flow/spef_corners.py flow/eco.tcl
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,check,$(CHECK_INPUTS)))
 $(eval $(call content_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
 # Stages. Each saves its database under build/flow/results, and restarts from the one before
 # when only its own settings or hooks have changed.
@@ -50,7 +53,8 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.checked
 cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_routed.odb
+eco: $(RESULTS)/5_eco.odb
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -78,12 +82,31 @@ $(RESULTS)/3_place.checked: $(RESULTS)/3_place.odb $(STAMPS)/check.sha
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.checked $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+$(RESULTS)/5_routed.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $@
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+# Repair against the extraction of the routed design. Its result becomes the routed database
+# that the final stage reads.
+$(RESULTS)/5_eco.odb: $(RESULTS)/5_routed.odb $(STAMPS)/eco.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  EXTRACT_ODB=5_routed.odb EXTRACT_SPEF=5_routed.spef
+	for corner in slow fast; do \
+	  python3 flow/spef_corners.py $(RESULTS)/5_routed.spef $$corner $(RESULTS)/5_routed_$$corner.spef || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	cp $@ $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	  EXTRACT_ODB=5_eco.odb EXTRACT_SPEF=5_eco.spef
+	for corner in slow fast; do \
+	  python3 flow/spef_corners.py $(RESULTS)/5_eco.spef $$corner $(RESULTS)/5_eco_$$corner.spef || exit 1; \
+	done
+	$(MAKE) --no-print-directory timing-report REPORT_DB=$@ SPEF_SLOW=$(RESULTS)/5_eco_slow.spef \
+	  SPEF_FAST=$(RESULTS)/5_eco_fast.spef CLOCK_TREE_BUILT=1
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_eco.odb
 	$(ORFS) do-finish
-	$(ORFS) gds
+	$(ORFS) do-gds
 
 # Constraints and taps of the placed design, judged by signoff
 early: $(RESULTS)/3_place.checked
@@ -115,7 +138,8 @@ reset-x:
 
 # Slack summary of a saved database in the functional mode
 timing-report:
-	ODB=$(REPORT_DB) SDC=flow/ppr_func.sdc PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) \
+	ODB=$(REPORT_DB) SDC=flow/ppr_func.sdc $(if $(SPEF_SLOW),SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST)) \
+	  $(if $(CLOCK_TREE_BUILT),CLOCK_TREE_BUILT=1) PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) \
 	  openroad -no_init -exit flow/report_timing.tcl > $(WORK)/timing_report.log 2>&1
 	grep -E '^(worst slack|tns)' $(WORK)/timing_report.log
 
@@ -134,10 +158,40 @@ picture:
 	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
 	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))
 
+# Full sign-off of the final layout: the command itself, then the project's own checks of what
+# it does not measure. Every check runs, and the target fails if any of them failed.
+FINAL_DB = $(RESULTS)/6_final.odb
+SIGNOFF_OUT = $(CURDIR)/build/signoff/ppr
+OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density tm2-spacing utilization
+signoff: final
+	status=0; \
+	signoff run signoff/ppr.toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) || status=1; \
+	exit $$status
+
+# Power of the three bench cases on the routed database, over standard cells, with the
+# extraction of the routed design at each corner
+power:
+	python3 scripts/power.py --odb $(FINAL_DB) --netlist $(RESULTS)/6_final.v \
+	  --spef slow=$(RESULTS)/5_eco_slow.spef --spef typ=$(RESULTS)/5_eco.spef --work $(CURDIR)/build/power
+
+# Current density of the supply nets against the technology LEF, from sign-off's IR results
+current-density:
+	python3 scripts/current_density.py $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv \
+	  --def $(SIGNOFF_OUT)/layout/final.def --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
+
+# TopMetal2 spacing beside wide lines, on the final GDS
+tm2-spacing:
+	python3 scripts/tm2_spacing.py $(RESULTS)/6_final.gds
+
+# Standard-cell and SRAM area over the core
+utilization:
+	python3 scripts/utilization.py $(FINAL_DB) --work $(CURDIR)/build/grid $(addprefix --lef ,$(LEFS))
+
 # Landing checks: tests, the early sign-off groups, and the flow through placement
 ci:
 	python3 -m pytest -q tests scripts
-	signoff run signoff/ppr.toml --only lock,design,bench,mutants
+	signoff run signoff/ppr.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

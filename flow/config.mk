@@ -43,3 +43,4 @@ include $(FLOW_SCRIPTS)/floorplan.mk
 include $(FLOW_SCRIPTS)/place.mk
 include $(FLOW_SCRIPTS)/cts.mk
 include $(FLOW_SCRIPTS)/route.mk
+include $(FLOW_SCRIPTS)/eco.mk

@@ -1,5 +1,5 @@
-# Slack summary of a saved database in one mode, both corners, with placement or global-route
-# parasitics as the stage gives them
+# Slack summary of a saved database in one mode, both corners, with corner SPEFs where given
+# (SPEF_SLOW, SPEF_FAST) and placement parasitics otherwise
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
@@ -12,7 +12,12 @@ read_db $::env(ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_TREE_BUILT)]} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_SLOW)]} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+} else {
+  estimate_parasitics -placement
+}
 
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

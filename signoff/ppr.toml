@@ -1,10 +1,14 @@
 include = "signoff/ppr.limits.toml"
 design = "design.json"
 
+# The flow's work folder, so that another build can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ppr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ppr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ppr/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/ppr/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/ppr/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/ppr/base/6_final.gds"
 
 # Full load is read over the strobes of the workload run, after configuration and table loads
 [power]

@@ -1,0 +1,86 @@
+# Repair of the routed design against extracted parasitics
+#
+# Global-route parasitics miss the detours and layer changes of the detailed routes, so the
+# routed design is repaired for slew, capacitance, setup and hold against its extraction
+# (flow/extract.tcl), and only the nets whose pins were added, resized or moved are routed
+# again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_routed.odb 5_route.sdc
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_routed_$corner.spef
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Cells as they stand, to find what the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold repair can give up on a few endpoints. Each gets a delay cell of its own where setup
+# has room for it.
+set index 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[get_property $pin slack_max] < 1.0} {
+    utl::warn FLW 732 "[get_full_name $pin] misses hold, with too little setup slack for a delay cell"
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name eco_hold_delay_$index -net_name eco_hold_net_$index
+  incr index
+}
+utl::info FLW 733 "$index delay cells for hold"
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell go, so that the router redraws them
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 731 "[dict size $touched] nets to route again"
+
+global_route -end_incremental
+set route_args [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_eco.odb
