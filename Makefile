@@ -159,13 +159,14 @@ picture:
 	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))
 
 # Full sign-off of the final layout: the command itself, then the project's own checks of what
-# it does not measure. Every check runs, and the target fails if any of them failed.
+# it does not measure. Every check runs, and the target fails if any of them failed. RECORD=1
+# writes the run's figures to runs/signoff.csv, against which later runs are held.
 FINAL_DB = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = $(CURDIR)/build/signoff/ppr
 OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density tm2-spacing utilization
 signoff: final
 	status=0; \
-	signoff run signoff/ppr.toml || status=1; \
+	signoff run signoff/ppr.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) || status=1; \
 	exit $$status
 

@@ -3,9 +3,11 @@ Runs
 ====
 
 Every flow run that decided something, newest last. Slack is at the slow corner for setup and
-at the fast corner for hold, from the flow's own reports at the stage reached (placement
-parasitics before routing, global-route parasitics at global route). Area is utilization
-counted as standard-cell plus SRAM area over the core.
+at the fast corner for hold. Up to run 4 it comes from the flow's own reports at the stage
+reached (placement parasitics before routing, global-route parasitics at global route). From
+run 5 on it is sign-off's, or the extraction that ``make eco`` scales to the corners as
+sign-off does, after that repair. Area is utilization counted as standard-cell plus SRAM area
+over the core. Power is the slow-corner share of full load for partial load and idle.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +53,41 @@ counted as standard-cell plus SRAM area over the core.
      - not run
      - 37,088 placed, 54.1%
 
+   * - `5 <run5-taps4-first-signoff.rst>`_
+     - frozen RTL, old outline, commit c01355c records it
+     - GDS and full sign-off
+     - -0.836 / -12.39 (sign-off)
+     - -0.036 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 41,807 cells, 59.9%; power 46.3% and 17.7%
+   * - `6 <run6-frozen-outline.rst>`_
+     - frozen outline, sg13g2_buf_16 tree
+     - GDS
+     - -0.213 / -0.213 after ECO (-0.747 / -1.156 routed)
+     - +0.031 after ECO
+     - 0
+     - 0 (router)
+     - 50.5% at placement
+   * - `7 <run7-no-balancing.rst>`_
+     - run 6 without latency balancing
+     - GDS
+     - -0.665 / -0.665 (sign-off)
+     - -0.003 (sign-off)
+     - 0
+     - 0 (router)
+     - power 39.8% and 9.0%; port skew 1.16 ns
+   * - `8 <run8-small-trunk.rst>`_
+     - run 6 with a sg13g2_buf_4 trunk
+     - GDS
+     - -0.688 / -0.688 (sign-off)
+     - +0.036 (sign-off)
+     - 0
+     - 0 (router)
+     - power 44.1% and 12.4%; clock-pin slew 171 ps
+
 Pictures are in img/, drawn with ``make picture``.
 
-Run 4 supersedes run 2 as the placement of record.
+Run 4 supersedes run 2 as the placement of record. Runs 7 and 8 were trial builds in folders
+of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
+clocks,slack,electrical``.
