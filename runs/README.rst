@@ -85,9 +85,25 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (router)
      - power 44.1% and 12.4%; clock-pin slew 171 ps
+   * - `9 <run9-signoff-of-record.rst>`_
+     - frozen RTL and outline, every fix of runs 5 to 8
+     - GDS, full sign-off and own checks
+     - +0.072 / 0 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 42,290 cells, 55.5%; power 41.9% and 11.7%; port skew 0.577 ns
+   * - `10 <run10-output-clocks.rst>`_
+     - run 9 with OUT gates moved up the tree
+     - GDS
+     - +0.042 / 0 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - 0 (router)
+     - port skew 0.525 ns; 3 electrical misses; not adopted
 
 Pictures are in img/, drawn with ``make picture``.
 
-Run 4 supersedes run 2 as the placement of record. Runs 7 and 8 were trial builds in folders
-of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
-clocks,slack,electrical``.
+Run 4 supersedes run 2 as the placement of record. Runs 7, 8 and 10 were trial builds in
+folders of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
+clocks,slack,electrical``. Run 9 is the run of record: its figures are in ``signoff.csv``.

@@ -10,6 +10,7 @@ import klayout.lay as lay
 import numpy
 
 EXPORT_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "export_def.tcl")
+FILL_PREFIX = "sg13g2_fill"
 SRAM_PREFIX = "RM_IHPSG13_"
 STRAP_LAYERS = ["TopMetal1", "TopMetal2"]
 WIDTH = 1200
@@ -65,7 +66,7 @@ for instance in top.each_inst():
     box = box.transformed(instance.cplx_trans)
     if instance.cell.name.startswith(SRAM_PREFIX):
         canvas.shapes(srams).insert(box)
-    else:
+    elif not instance.cell.name.startswith(FILL_PREFIX):
         cells.insert(box)
 
 # Standard cells as a density map, each bin a few pixels wide and shaded by the share of
