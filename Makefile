@@ -1,7 +1,7 @@
 # Piapiac-PPR build: OpenROAD-flow-scripts on IHP SG13G2, one target per stage
 
 FLOW_HOME ?= /opt/orfs/flow
-PDK_ROOT ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 
 WORK ?= $(CURDIR)/build/flow
