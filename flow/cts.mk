@@ -7,7 +7,8 @@
 # 4.2 of the 7.3 mW that the block draws while idle, since they sit ahead of the gates and
 # switch in every cycle. The leaf buffers stay sg13g2_buf_16.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -distance_between_buffers 200 -root_buf sg13g2_buf_4
+  -distance_between_buffers 200 -root_buf sg13g2_buf_16 -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 200
 
 # Repair runs in the hook, once the port budgets have been measured from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -17,4 +18,4 @@ export HOLD_SLACK_MARGIN = 0.08
 
 # SRAM clocks leave the tree this much ahead of their capture registers, in ns at the slow
 # corner
-export SRAM_CLOCK_EARLY = 0.8
+export SRAM_CLOCK_EARLY = 0.7

@@ -3,9 +3,13 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
-source $::env(FLOW_SCRIPTS)/sram_clock.tcl
 source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
 source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
+# The port budgets follow the balanced tree
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
 
 # rst_n is asynchronous in the functional mode, where its hold is not timed, but the shift
 # mode times it as an input on clk into the synchronizer's first flop. A delay cell there
