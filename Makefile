@@ -18,7 +18,8 @@ RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
 .PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report scan-shift \
-  gate-coverage power current-density tm2-spacing utilization signoff ci clean-flow picture FORCE
+  gate-coverage cell-kinds formal power current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
+  clean-flow picture FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -36,7 +37,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/rows.tcl
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl flow/connect_supplies.tcl
 CHECK_INPUTS = flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/sram_clock.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl flow/sram_antenna.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl flow/sram_antenna.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
 ECO_INPUTS = flow/eco.mk flow/extract.tcl flow/spef_corners.py flow/eco.tcl
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
@@ -152,6 +153,20 @@ scan-shift:
 gate-coverage:
 	python3 scripts/gate_coverage.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CURDIR)/build/scan/coverage
 
+# Instances of a saved database (REPORT_DB) by kind of cell
+cell-kinds:
+	python3 scripts/cell_kinds.py $(REPORT_DB)
+
+# Proof that the surviving mutant, the MAC slot code without its reset, changes no lane output
+# under legal resets, then the same miter on the slot 0 HOLD register, which must fail on the
+# lane outputs. SymbiYosys exits with 2 on a failed assertion.
+FORMAL_WORK = $(CURDIR)/build/formal
+formal:
+	mkdir -p $(FORMAL_WORK)
+	cd formal && sby -f -d $(FORMAL_WORK)/survivor reset_mutant.sby survivor
+	cd formal && sby -f -d $(FORMAL_WORK)/control reset_mutant.sby control; test $$? -eq 2
+	grep -q 'failed assertion lane_miter.lane_outputs' $(FORMAL_WORK)/control/logfile.txt
+
 # Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
 # as PICTURE
 picture:
@@ -185,9 +200,50 @@ current-density:
 tm2-spacing:
 	python3 scripts/tm2_spacing.py $(RESULTS)/6_final.gds
 
+# Antenna ratios on the final GDS by a stricter copy of the kit's deck, made at run time. The
+# kit's deck lets a driver that only a higher metal joins protect the layers below it, which
+# the stricter copy does not. It took about 8 minutes on 3 threads.
+ANTENNA_DIR = $(CURDIR)/build/antenna
+ANTENNA_THREADS = 4
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+antenna-strict:
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc
+	grep -q '{ "d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc
+	grep -q "script_dir = '$(KIT_DECKS)'" $(ANTENNA_DIR)/strict.drc
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(RESULTS)/6_final.gds -rd topcell=ppr \
+	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd log=$(ANTENNA_DIR)/antenna.log -rd threads=$(ANTENNA_THREADS)
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb
+
 # Standard-cell and SRAM area over the core
 utilization:
 	python3 scripts/utilization.py $(FINAL_DB) --work $(CURDIR)/build/grid $(addprefix --lef ,$(LEFS))
+
+# Figures of the integration notes, from the final layout and sign-off's output
+integration-figures:
+	python3 scripts/integration_figures.py --def $(RESULTS)/6_final.def --signoff $(SIGNOFF_OUT) \
+	  --limits signoff/ppr.limits.toml --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
+
+# Hand-off views of the final layout in build/views, then their check: pins across the views,
+# and the timing models against timing on the layout. SPEF and power come from the flow and from
+# `make power`, not from sign-off.
+VIEWS = $(CURDIR)/build/views
+VIEW_POWER = $(CURDIR)/build/power
+TYP_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_INPUTS = --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS)) \
+  --liberty slow="$(SLOW_LIBS)" --liberty typ="$(TYP_LIBS)" --liberty fast="$(FAST_LIBS)"
+views:
+	python3 scripts/views.py --results $(RESULTS) --out $(VIEWS) --power $(VIEW_POWER) $(VIEW_INPUTS) \
+	  --sdc func=flow/ppr_func.sdc --sdc shift=flow/ppr_shift.sdc --model-sdc flow/ppr_views.sdc
+	python3 scripts/check_views.py $(VIEWS) --odb $(FINAL_DB) $(VIEW_INPUTS) --sdc flow/ppr_views.sdc \
+	  --layer-map $(PLATFORM)/sg13g2.map
 
 # Landing checks: tests, the early sign-off groups, and the flow through placement
 ci:

@@ -14,7 +14,9 @@ TOLERANCE = 0.001
 
 
 def read_tech(path):
-    """Layer order, types and DC current limits, and the cut count of each LEF via."""
+    """Layer order, types, cut widths and DC current limits, the cuts of each LEF via, and the
+    cut of each via rule. A cut layer's limit is in mA per square micron of cut area, a routing
+    layer's in mA per micron of width."""
     with open(path) as lef:
         text = re.sub(r"#.*", "", lef.read())
     layers = {}
@@ -22,7 +24,10 @@ def read_tech(path):
     for match in re.finditer(r"^\s*LAYER (\S+)\s*$(.*?)^\s*END \1\s*$", text, re.S | re.M):
         name, body = match.groups()
         kind = re.search(r"\bTYPE\s+(\w+)", body)
-        layer = {"type": kind.group(1) if kind else None, "limit": None}
+        layer = {"type": kind.group(1) if kind else None, "limit": None, "width": None}
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        if width and layer["type"] == "CUT":
+            layer["width"] = float(width.group(1))
         density = re.search(r"DCCURRENTDENSITY\s+AVERAGE\s+(.*?;(?:\s*TABLEENTRIES[^;]*;)?)", body, re.S)
         if density:
             layer["limit"] = read_density(density.group(1))
@@ -32,7 +37,25 @@ def read_tech(path):
     # The kit's LEF spells the keyword "Via"
     for match in re.finditer(r"^\s*(?i:VIA)\s+(\S+)[^\n]*$(.*?)^\s*END \1\s*$", text, re.S | re.M):
         vias[match.group(1)] = read_lef_via(match.group(2), layers)
-    return layers, order, vias
+    rules = {}
+    for match in re.finditer(r"^\s*(?i:VIARULE)\s+(\S+)\s+GENERATE\b[^\n]*$(.*?)^\s*END \1\s*$", text, re.S | re.M):
+        via = read_lef_via(match.group(2), layers)
+        check_cuts(match.group(1), via, layers)
+        if via["cuts"] != 1:
+            raise ValueError(f"via rule {match.group(1)} gives {via['cuts']} cut shapes, 1 expected")
+        cut = via["boxes"][via["cut_layer"]][0]
+        rules[match.group(1)] = {"cut_layer": via["cut_layer"], "cut_size": (cut[2] - cut[0], cut[3] - cut[1])}
+    for name, via in vias.items():
+        check_cuts(name, via, layers)
+    return layers, order, vias, rules
+
+
+def check_cuts(name, via, layers):
+    """A cut narrower than its layer's WIDTH means the via and the layer disagree."""
+    width = layers.get(via["cut_layer"], {}).get("width")
+    for box in via["boxes"].get(via["cut_layer"], []):
+        if width is not None and min(box[2] - box[0], box[3] - box[1]) < width - TOLERANCE:
+            raise ValueError(f"via {name} has a {via['cut_layer']} cut narrower than the layer's WIDTH {width}")
 
 
 def read_density(statement):
@@ -61,7 +84,7 @@ def lookup(limit, key):
 
 
 def read_lef_via(body, layers):
-    via = {"boxes": {}, "cuts": 0, "cut_layer": None, "cut_area": 0.0}
+    via = {"boxes": {}, "cuts": 0, "cut_layer": None, "cut_area": 0.0, "cut_sizes": []}
     current = None
     for line in body.split(";"):
         words = line.split()
@@ -73,7 +96,8 @@ def read_lef_via(body, layers):
             if layers.get(current, {}).get("type") == "CUT":
                 via["cut_layer"] = current
                 via["cuts"] += 1
-                via["cut_area"] = (box[2] - box[0]) * (box[3] - box[1])
+                via["cut_area"] += (box[2] - box[0]) * (box[3] - box[1])
+                via["cut_sizes"].append((box[2] - box[0]) * (box[3] - box[1]))
             via["boxes"].setdefault(current, []).append(box)
     return via
 
@@ -138,15 +162,15 @@ def rotate(box, orient):
     return min(a, c), min(b, d), max(a, c), max(b, d)
 
 
-def read_def_vias(text, units, layers, lef_vias):
+def read_def_vias(text, units, layers, lef_vias, rules):
     vias = dict(lef_vias)
     section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
     for statement in section.group(1).split(";") if section else []:
         name = re.search(r"-\s+(\S+)", statement)
         if not name:
             continue
-        via = {"boxes": {}, "cuts": 0, "cut_layer": None, "cut_area": 0.0}
-        rule = re.search(r"\+ VIARULE", statement)
+        via = {"boxes": {}, "cuts": 0, "cut_layer": None, "cut_area": 0.0, "cut_sizes": []}
+        rule = re.search(r"\+ VIARULE (\S+)", statement)
         if rule:
             def numbers(key, count, default):
                 found = re.search(r"\+ " + key + r"((?:\s+-?\d+){%d})" % count, statement)
@@ -167,16 +191,28 @@ def read_def_vias(text, units, layers, lef_vias):
             for layer, (ex, ey), (dx, dy) in ((bottom, enclosure[0:2], offset[0:2]),
                                              (top, enclosure[2:4], offset[2:4])):
                 via["boxes"][layer] = [(array[0] - ex + dx, array[1] - ey + dy, array[2] + ex + dx, array[3] + ey + dy)]
-            via.update(cut_layer=cut, cuts=rows * columns, cut_area=cut_x * cut_y)
+            # The cut is the via rule's, so the DEF must draw it at the LEF's size
+            lef_rule = rules.get(rule.group(1))
+            if lef_rule is None:
+                raise ValueError(f"via {name.group(1)} uses via rule {rule.group(1)}, which the technology LEF lacks")
+            if lef_rule["cut_layer"] != cut or any(abs(a - b) > TOLERANCE for a, b in zip(lef_rule["cut_size"], (cut_x, cut_y))):
+                raise ValueError(f"via {name.group(1)} has {cut} cuts of {cut_x:.3f} x {cut_y:.3f} um, "
+                                 f"but via rule {rule.group(1)} gives {lef_rule['cut_layer']} cuts of "
+                                 f"{lef_rule['cut_size'][0]:.3f} x {lef_rule['cut_size'][1]:.3f} um")
+            count = rows * columns
+            via.update(cut_layer=cut, cuts=count, cut_area=count * cut_x * cut_y, cut_sizes=[cut_x * cut_y] * count)
         else:
             for layer, *corners in re.findall(r"\+ RECT (\S+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", statement):
                 x0, y0, x1, y1 = (float(v) / units for v in corners)
                 box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
                 via["boxes"].setdefault(layer, []).append(box)
                 if layers.get(layer, {}).get("type") == "CUT":
-                    via.update(cut_layer=layer, cuts=via["cuts"] + 1, cut_area=(box[2] - box[0]) * (box[3] - box[1]))
+                    area = (box[2] - box[0]) * (box[3] - box[1])
+                    via.update(cut_layer=layer, cuts=via["cuts"] + 1, cut_area=via["cut_area"] + area)
+                    via["cut_sizes"].append(area)
             if "+ POLYGON" in statement:
                 raise ValueError(f"via {name.group(1)} is drawn with polygons, which this check does not read")
+        check_cuts(name.group(1), via, layers)
         vias[name.group(1)] = via
     return vias
 
@@ -195,7 +231,8 @@ class Layout:
     def add_via(self, net, via, x, y):
         placed = {layer: [(b[0] + x, b[1] + y, b[2] + x, b[3] + y) for b in boxes]
                   for layer, boxes in via["boxes"].items()}
-        entry = {"x": x, "y": y, "cuts": via["cuts"], "cut_area": via["cut_area"], "boxes": placed}
+        entry = {"x": x, "y": y, "cuts": via["cuts"], "cut_area": via["cut_area"], "cut_sizes": via["cut_sizes"],
+                 "boxes": placed}
         for box in placed[via["cut_layer"]]:
             for key in buckets(box):
                 self.vias[(net, via["cut_layer"])][key].append(entry)
@@ -302,11 +339,11 @@ def read_special_wiring(text, net, units, vias, layout):
             i += 1
 
 
-def read_layout(path, nets, layers, lef_vias, masters):
+def read_layout(path, nets, layers, lef_vias, rules, masters):
     with open(path) as def_file:
         text = def_file.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    vias = read_def_vias(text, units, layers, lef_vias)
+    vias = read_def_vias(text, units, layers, lef_vias, rules)
     layout = Layout()
     missing = []
 
@@ -445,6 +482,7 @@ def check(paths, layout, layers, order):
                         failures.append(f"{net} {layer} piece ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) lies on no shape")
                         continue
                     allowed = lookup(limit, width) * width
+                    per_cut = None
                     detail = f"{width:.3f} um wide"
                 else:
                     if layer0 not in routing or layer1 not in routing:
@@ -469,15 +507,20 @@ def check(paths, layout, layers, order):
                         continue
                     entry = found[1]
                     shared[(net, layer, entry["x"], entry["y"])] += 1
-                    # The kit gives a via's DC limit as a current per cut, so it is scaled by the cut count.
-                    allowed = lookup(limit, entry["cut_area"]) * entry["cuts"]
-                    detail = f"{entry['cuts']} cuts at ({entry['x']:.3f}, {entry['y']:.3f})"
+                    # A cut layer's limit is a density over the cut area, looked up by the area of each cut
+                    allowed = sum(lookup(limit, area) * area for area in entry["cut_sizes"])
+                    per_cut = milliamps / sum(lookup(limit, area) for area in entry["cut_sizes"])
+                    detail = (f"{entry['cuts']} cuts, {entry['cut_area']:.4f} um2, "
+                              f"at ({entry['x']:.3f}, {entry['y']:.3f})")
                 ratio = milliamps / allowed
                 record = worst.get(layer)
                 if record is None or ratio > record["ratio"]:
                     worst[layer] = {"ratio": ratio, "milliamps": milliamps, "allowed": allowed, "net": net,
                                     "where": f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})", "detail": detail,
-                                    "count": (record or {}).get("count", 0)}
+                                    "count": (record or {}).get("count", 0),
+                                    "worst_per_cut": (record or {}).get("worst_per_cut")}
+                if per_cut is not None and (worst[layer]["worst_per_cut"] or 0.0) < per_cut:
+                    worst[layer]["worst_per_cut"] = per_cut
                 worst[layer]["count"] += 1
 
     # A via that two pieces land on would have its cuts counted twice
@@ -495,10 +538,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF")
     args = parser.parse_args()
 
-    layers, order, lef_vias = read_tech(args.tech_lef)
+    layers, order, lef_vias, rules = read_tech(args.tech_lef)
     masters = read_masters(args.lef)
     nets = [Path(path).name.split(".")[0] for path in args.currents]
-    layout, failures = read_layout(args.def_path, nets, layers, lef_vias, masters)
+    layout, failures = read_layout(args.def_path, nets, layers, lef_vias, rules, masters)
     worst, problems = check(args.currents, layout, layers, order)
     failures += problems
 
@@ -510,6 +553,9 @@ def main():
             continue
         print(f"{layer:<10} {record['count']:>8} {record['ratio']:>8.4f} {record['milliamps']:>10.4g} "
               f"{record['allowed']:>10.4g}  {record['net']}  {record['where']}, {record['detail']}")
+        # The limit read as mA per cut is far looser, and only shown
+        if record["worst_per_cut"] is not None:
+            print(f"{'':<10} {'':>8} {record['worst_per_cut']:>8.4f}  read as mA per cut, for information")
         if record["ratio"] > 1.0:
             failures.append(f"{layer} carries {record['ratio']:.2f} times its DC limit at {record['where']}")
     if not worst:

@@ -39,6 +39,15 @@ LAYER Metal3
   TYPE ROUTING ;
   DIRECTION HORIZONTAL ;
 END Metal3
+ViaRULE via1Array GENERATE
+  LAYER Metal1 ;
+    ENCLOSURE 0.05 0.01 ;
+  LAYER Metal2 ;
+    ENCLOSURE 0.05 0.005 ;
+  LAYER Via1 ;
+    RECT -0.095 -0.095 0.095 0.095 ;
+    SPACING 0.48 BY 0.48 ;
+END via1Array
 END LIBRARY
 """
 
@@ -89,20 +98,20 @@ END DESIGN
 HEADER = ("Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,"
           "Current\n")
 
-# Rail 0.44 um at 1 mA/um, via of two cuts at 0.4 mA each, strap 1 um at 1.5 mA/um from the table.
+# Rail 0.44 um at 1 mA/um, via of two 0.19 um cuts at 0.4 mA/um2, strap 1 um at 1.5 mA/um from the table.
 # As in the solver's output, the via's ends sit on nodes of the rail and the strap beside it.
 GOOD = {
     "rail": "Metal1,1.0000,4.0000,Metal1,10.0000,4.0000,3.0e-4\n",
-    "via": "Metal1,9.0000,4.0000,Metal2,10.0000,5.5000,6.0e-4\n",
+    "via": "Metal1,9.0000,4.0000,Metal2,10.0000,5.5000,2.6e-5\n",
     "strap": "Metal2,10.0000,4.0000,Metal2,10.0000,15.0000,1.4e-3\n",
     "finger": "Metal1,4.9000,4.0000,Metal1,4.9000,2.7000,1.5e-4\n",
 }
 
 
-def run(tmp_path, pieces):
+def run(tmp_path, pieces, design=DEF):
     (tmp_path / "tech.lef").write_text(TECH)
     (tmp_path / "cells.lef").write_text(CELLS)
-    (tmp_path / "grid.def").write_text(DEF)
+    (tmp_path / "grid.def").write_text(design)
     (tmp_path / "VDD.current.csv").write_text(HEADER + "".join(pieces.values()))
     result = subprocess.run(
         [sys.executable, str(CHECK), str(tmp_path / "VDD.current.csv"), "--def", str(tmp_path / "grid.def"),
@@ -115,14 +124,29 @@ def test_grid_within_limits_passes(tmp_path):
     code, output = run(tmp_path, GOOD)
     assert code == 0, output
     assert "PASS" in output
-    assert "Via1" in output and "2 cuts" in output
+    assert "Via1" in output and "2 cuts, 0.0722 um2" in output
+    assert "0.9003" in output and "0.0325  read as mA per cut" in output
     assert "0.9333" in output
 
 
-def test_via_over_its_cuts_fails(tmp_path):
-    code, output = run(tmp_path, dict(GOOD, via="Metal1,9.0000,4.0000,Metal2,10.0000,5.5000,9.2e-4\n"))
+def test_via_over_its_cut_area_fails_though_within_its_cuts(tmp_path):
+    code, output = run(tmp_path, dict(GOOD, via="Metal1,9.0000,4.0000,Metal2,10.0000,5.5000,3.3e-5\n"))
     assert code == 1
-    assert "FAIL Via1 carries 1.15 times" in output
+    assert "FAIL Via1 carries 1.14 times" in output
+    assert "0.0413  read as mA per cut" in output
+
+
+def test_via_cut_unlike_its_rule_fails(tmp_path):
+    code, output = run(tmp_path, GOOD, DEF.replace("CUTSIZE 190 190", "CUTSIZE 250 250"))
+    assert code == 1
+    assert "cuts of 0.250 x 0.250 um, but via rule via1Array gives Via1 cuts of 0.190 x 0.190 um" in output
+
+
+def test_via_cut_below_layer_width_fails(tmp_path):
+    (tmp_path / "tech.lef").write_text(TECH.replace("  DCCURRENTDENSITY AVERAGE 0.4 ;\nEND Via1",
+                                                    "  WIDTH 0.25 ;\n  DCCURRENTDENSITY AVERAGE 0.4 ;\nEND Via1"))
+    with pytest.raises(ValueError, match="narrower than the layer's WIDTH 0.25"):
+        read_tech(tmp_path / "tech.lef")
 
 
 def test_strap_over_its_table_entry_fails(tmp_path):
@@ -177,7 +201,7 @@ def test_table_is_held_at_the_ends_and_linear_between():
 
 def test_ihp_limits_are_read_from_the_technology_lef():
     assert IHP_TECH.exists(), f"{IHP_TECH} is missing"
-    layers, order, vias = read_tech(IHP_TECH)
+    layers, order, vias, rules = read_tech(IHP_TECH)
     limits = {name: layers[name]["limit"] for name in order}
     assert limits["Metal1"] == 1.0
     assert limits["Metal2"] == 2.0
@@ -190,3 +214,18 @@ def test_ihp_limits_are_read_from_the_technology_lef():
     assert order.index("Metal5") < order.index("TopVia1") < order.index("TopMetal1")
     assert (vias["Via1_XX"]["cut_layer"], vias["Via1_XX"]["cuts"]) == ("Via1", 1)
     assert (vias["Via1_DC1B"]["cut_layer"], vias["Via1_DC1B"]["cuts"]) == ("Via1", 2)
+
+
+def test_ihp_cut_areas_are_read_from_the_technology_lef():
+    assert IHP_TECH.exists(), f"{IHP_TECH} is missing"
+    layers, order, vias, rules = read_tech(IHP_TECH)
+    assert layers["Via1"]["width"] is None
+    assert layers["Via2"]["width"] == 0.19
+    assert layers["TopVia2"]["width"] == 0.9
+    assert vias["Via1_XX"]["cut_area"] == pytest.approx(0.0361)
+    assert vias["Via1_DC1B"]["cut_area"] == pytest.approx(0.0722)
+    assert vias["TopVia2EWNS"]["cut_area"] == pytest.approx(0.81)
+    assert rules["via4Array"]["cut_layer"] == "Via4"
+    assert rules["via4Array"]["cut_size"] == pytest.approx((0.19, 0.19))
+    assert rules["viagen56"]["cut_size"] == pytest.approx((0.42, 0.42))
+    assert rules["viagen67"]["cut_size"] == pytest.approx((0.9, 0.9))

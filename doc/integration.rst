@@ -1,0 +1,495 @@
+==============================
+Piapiac-PPR integration notes
+==============================
+
+The block ``ppr`` is placed in the chip as one hard macro on IHP SG13G2. It has two clocks, the
+compute clock ``clk`` (120.24 MHz) and the asynchronous AHB-Lite clock ``ahb_hclk`` (50 MHz),
+signal pins on all four edges and its supply pins on TopMetal2. These notes give what the chip
+needs around it. The ports, registers and bus behaviour are in the interface document, and the
+function, timing budget and resets in the specification.
+
+Every figure here comes from run 9, the run of record (commit a136d38, final layout and
+sign-off of that run). ``make integration-figures`` prints the outline, pins, straps, strap
+currents, IR share, clock arrivals and port windows again from the final layout and sign-off
+output of the current build, so that the tables can be renewed from a later run.
+
+Outline and pins
+================
+
+.. list-table:: Outline (run 9)
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - die
+     - 0, 0
+     - 1,891.20, 1,260.80
+     - 1,891.20 x 1,260.80
+   * - core
+     - 33.12, 22.68
+     - 1,858.08, 1,239.84
+     - 1,824.96 x 1,217.16
+
+Every signal pin touches the die edge. Pins on the south and north edges are Metal2 shapes of
+0.2 x 1.0 um, and pins on the east and west edges are Metal3 shapes of 1.0 x 0.2 um. Positions
+along the edge are pin centres, measured from the die's lower left corner (x on the south and
+north edges, y on the east and west edges).
+
+.. list-table:: Signal pins (run 9)
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Edge
+     - Layer
+     - Count
+     - Span along the edge (um)
+   * - ``adc_data``
+     - in
+     - south
+     - Metal2
+     - 216
+     - 37.44 to 1,853.76
+   * - ``clk``
+     - in
+     - south
+     - Metal2
+     - 1
+     - 944.16
+   * - ``adc_strobe``
+     - in
+     - south
+     - Metal2
+     - 1
+     - 947.04
+   * - ``trig_data``
+     - out
+     - east
+     - Metal3
+     - 252
+     - 25.20 to 1,237.32
+   * - ``trig_strobe``
+     - out
+     - east
+     - Metal3
+     - 1
+     - 631.26
+   * - ``ahb_hresp``, ``ahb_hreadyout``
+     - out
+     - north
+     - Metal2
+     - 2
+     - 1,107.36 to 1,109.28
+   * - ``ahb_hrdata``
+     - out
+     - north
+     - Metal2
+     - 32
+     - 1,111.20 to 1,169.76
+   * - ``ahb_hresetn``, ``ahb_hclk``, ``ahb_hsel``, ``ahb_htrans``, ``ahb_hready``,
+       ``ahb_hwrite``
+     - in
+     - north
+     - Metal2
+     - 6
+     - 1,171.68 to 1,180.80, in this order
+   * - ``ahb_hsize``
+     - in
+     - north
+     - Metal2
+     - 3
+     - 1,182.72 to 1,186.56
+   * - ``ahb_haddr``
+     - in
+     - north
+     - Metal2
+     - 15
+     - 1,188.48 to 1,214.88
+   * - ``ahb_hwdata``
+     - in
+     - north
+     - Metal2
+     - 32
+     - 1,216.80 to 1,275.36
+   * - ``scan_in``
+     - in
+     - west
+     - Metal3
+     - 8
+     - 54.60 to 1,143.66
+   * - ``scan_out``
+     - out
+     - west
+     - Metal3
+     - 8
+     - 118.86 to 1,207.92
+   * - ``rst_n``
+     - in
+     - west
+     - Metal3
+     - 1
+     - 567.00
+   * - ``test_mode``
+     - in
+     - west
+     - Metal3
+     - 1
+     - 631.26
+   * - ``scan_en``
+     - in
+     - west
+     - Metal3
+     - 1
+     - 695.52
+
+That makes 218 pins on the south edge, 253 on the east, 90 on the north and 19 on the west.
+Buses run in channel order (``adc_data`` channel 0 westmost, ``trig_data`` channel 0
+southmost), the AHB buses from the most significant bit, and ``scan_in[k]`` and
+``scan_out[k]`` of each chain stand side by side, chains 0 to 6 from the south up and chain 7
+at the north.
+
+Power
+=====
+
+The supply pins are the block's TopMetal2 straps. They run horizontally across the whole die,
+from the west edge to the east edge, and VDD and VSS alternate with 31.8 um between
+neighbouring straps.
+
+.. list-table:: Supply straps on TopMetal2 (run 9)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Pitch (um)
+     - Centres, y (um)
+     - Extent, x (um)
+   * - VDD
+     - 16
+     - 6.0
+     - 75.6
+     - 74.08 to 1,208.08
+     - 0 to 1,891.20
+   * - VSS
+     - 16
+     - 6.0
+     - 75.6
+     - 36.28 to 1,170.28
+     - 0 to 1,891.20
+
+TopMetal2 is the top metal of the kit, so the chip grid cannot reach the straps from above. It
+must meet them at their ends on the west and east edges, with its own TopMetal2 lines at the
+same heights, and it must feed both ends of every strap. A chip TopMetal2 line that runs
+beside one of these 6 um straps for more than 50 um keeps 5 um from it (the kit's rule
+TM2.bR).
+
+Sign-off solved the static IR drop with every strap held at its supply over its whole length,
+as an ideal source, using the workload's power at the typical corner (46.1 mW at 1.2 V).
+Sign-off's current file lists every resistor of the solved grid with its two nodes. The current
+of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps below (the
+rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry no current
+in that solution. Each rail's straps add up to 38.41 mA, which is the 46.1 mW at 1.2 V. The
+south half of the block, with the lane front ends, draws most of it.
+
+.. list-table:: Current of each strap, workload at the typical corner (run 9)
+   :header-rows: 1
+
+   * - VDD strap, y (um)
+     - Current (mA)
+     - VSS strap, y (um)
+     - Current (mA)
+   * - 74.08
+     - 1.726
+     - 36.28
+     - 1.358
+   * - 149.68
+     - 2.068
+     - 111.88
+     - 1.522
+   * - 225.28
+     - 3.160
+     - 187.48
+     - 2.497
+   * - 300.88
+     - 4.244
+     - 263.08
+     - 3.778
+   * - 376.48
+     - 4.464
+     - 338.68
+     - 4.424
+   * - 452.08
+     - 4.509
+     - 414.28
+     - 4.477
+   * - 527.68
+     - 4.606
+     - 489.88
+     - 4.540
+   * - 603.28
+     - 4.558
+     - 565.48
+     - 4.690
+   * - 678.88
+     - 2.953
+     - 641.08
+     - 3.818
+   * - 754.48
+     - 1.902
+     - 716.68
+     - 2.308
+   * - 830.08
+     - 1.296
+     - 792.28
+     - 1.515
+   * - 905.68
+     - 1.000
+     - 867.88
+     - 1.133
+   * - 981.28
+     - 0.716
+     - 943.48
+     - 0.837
+   * - 1,056.88
+     - 0.497
+     - 1,019.08
+     - 0.594
+   * - 1,132.48
+     - 0.387
+     - 1,094.68
+     - 0.470
+   * - 1,208.08
+     - 0.326
+     - 1,170.28
+     - 0.452
+   * - total
+     - 38.41
+     - total
+     - 38.41
+
+Of the 2% static IR drop allowed per rail, the block uses 2.32 mV (0.193%) on VDD and 2.67 mV
+(0.223%) on VSS, measured from the TopMetal2 straps. That is 11.1% of the budget. The remaining
+1.777% (21.3 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
+strap ends must fit in it.
+
+Note that the block's share assumes an ideal strap. A strap fed only at its two ends adds the
+drop along its own length, estimated at up to 2.88 mV on VDD (strap at 603.28 um) and 2.96 mV
+on VSS (strap at 565.48 um). The estimate holds each strap's via currents as sign-off found
+them on a 6 um line of 0.0145 ohm per square, and that drop also counts against the chip's
+share.
+
+Clocks
+======
+
+``clk`` comes from the chip clock input at 120.24 MHz (8.3166 ns). ``ahb_hclk`` is the AHB
+system's HCLK at 50 MHz and is asynchronous to ``clk``. Each clock reaches its registers through the block's own tree, so the insertion delay below
+lies between the clock pin and the registers. It is sign-off's mean clock arrival over the
+registers of each clock (SRAMs and clock gates left out), each register taken midway between
+its early and late arrival.
+
+.. list-table:: Insertion delay, mean clock arrival at the registers (run 9, sign-off)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``ahb_hclk`` (ns)
+   * - slow, 1.08 V, 125 C
+     - 3.397
+     - 0.975
+   * - typical, 1.20 V, 25 C
+     - 2.109
+     - 0.616
+   * - fast, 1.32 V, -40 C
+     - 1.388
+     - 0.409
+
+The port budgets of the specification (section Timing budget) count from this mean arrival and
+not from the clock pin. The SDC of each mode sets every port delay against the register whose
+clock arrives nearest the mean (``at_mean_arrival``). The chip must therefore deliver ``clk``
+to the block's pin early by the insertion delay, so that the chip's ADC and trigger registers
+are clocked together with the block's registers. In a chip clock tree the block's ``clk`` pin
+is a sink with this insertion delay. Counted from the clock edge at the block's pin, the ports
+may change only in the following windows:
+
+.. list-table:: Port windows after the clock edge at the block's clock pin (run 9)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay, max / min (ns)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``adc_data``, ``adc_strobe`` (in)
+     - ``clk``
+     - 3.3 / 0
+     - 3.40 to 6.70
+     - 2.11 to 5.41
+     - 1.39 to 4.69
+   * - ``trig_data``, ``trig_strobe`` (out)
+     - ``clk``
+     - 4.2 / 0
+     - 3.40 to 7.51
+     - 2.11 to 6.23
+     - 1.39 to 5.50
+   * - ``ahb_*`` inputs, ``ahb_hresetn`` included
+     - ``ahb_hclk``
+     - 9 / 0
+     - 0.98 to 9.98
+     - 0.62 to 9.62
+     - 0.41 to 9.41
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (out)
+     - ``ahb_hclk``
+     - 9 / 0
+     - 0.98 to 11.98
+     - 0.62 to 11.62
+     - 0.41 to 11.41
+
+An input may change from the insertion delay on until the maximum external delay after it, and
+must then hold until the next edge reaches the block's registers. An output changes from the
+insertion delay on and is stable for the maximum external delay before the next edge at the
+registers. The minimum external delay is 0 on every port, so an input must not change before
+the clock reaches the block's registers. A chip register whose clock leads the block's
+registers can break hold inside the block unless its own path delay covers the lead.
+
+``rst_n`` has no budget of this kind. It is asynchronous and bounded by one ``clk`` period to the
+synchronizer's first flop, with no hold check. In the ``shift`` mode every port has an
+external delay of 10 ns in the 40 ns period, on the clock of its side.
+
+The port registers do not all sit at the mean. At the slow corner the 42 OUT registers of lane
+4 reach their clock 0.577 ns after the mean, against the 0.5 ns that sign-off allows, and this
+is the block's one open sign-off item. The block's own timing of the ports includes it (output
+setup slack +2.51 ns at the slow corner in run 9).
+
+Resets
+======
+
+Both resets are active low, and both clocks must run while either is asserted. They may be
+asserted together from any state, each for at least its own minimum, and released in either
+order. The tables keep their contents across either reset, since the SRAM has no reset and a
+reset never clocks it.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum low time
+     - Alone
+   * - ``rst_n``
+     - 12 ``clk`` cycles (99.8 ns), about 5 ``ahb_hclk`` cycles
+     - Resets the compute domain. It is synchronized inside for assertion and release, so it may
+       change at any time. While it is low no strobe is accepted, ``trig_data`` and
+       ``trig_strobe`` are 0, every lane is IDLE and every register holds its reset value, and
+       AHB transfers end in ERROR. The compute domain leaves reset at the second ``clk`` edge
+       after ``rst_n`` rises, and transfers get ERROR until the fabric side has seen the
+       release.
+   * - ``ahb_hresetn``
+     - 5 ``ahb_hclk`` cycles (100 ns), 12 ``clk`` cycles
+     - Resets the AHB slave and the fabric side of the bridge. It is used as it comes, so the AHB
+       system must assert and release it on ``ahb_hclk``. The compute domain keeps running with
+       its registers and lanes unchanged. A transfer in the first ``ahb_hclk`` cycle after the
+       release is accepted normally.
+
+A transfer cut by either reset may or may not land, and a write that lands writes exactly the
+held address with the held data. The cases are given in the specification, sections Compute
+reset, Fabric reset and Transfers cut by a reset.
+
+Scan
+====
+
+The design has full scan in eight chains, stitched after placement. Each chain runs on one
+clock and one edge, so it needs no lockup latch.
+
+.. list-table:: Scan chains (run 9, ``make scan-shift`` on the final netlist)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+   * - 0 to 5
+     - ``clk``
+     - 826
+     - ``scan_in[0..5]``, ``scan_out[0..5]``
+   * - 6
+     - ``clk``
+     - 824
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``ahb_hclk``
+     - 99
+     - ``scan_in[7]``, ``scan_out[7]``
+
+For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In run 9
+every chain shifted in order at 40 ns on the final netlist, and the shift mode met setup with
++23.17 ns at the slow corner and hold with +0.035 ns at the fast corner. ``scan_en`` is the TE
+input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
+``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n`` drives the flops'
+resets directly. Capture (``scan_en`` low, ``test_mode`` high) is not timed as a mode of its
+own. In functional use ``scan_en`` and ``test_mode`` are held low, which the functional SDC
+assumes.
+
+AHB-Lite port and SRAMs
+=======================
+
+The slave decodes only HTRANS[1], so ``ahb_htrans`` is connected to HTRANS[1] of the bus.
+HTRANS[0], HBURST, HPROT and HMASTLOCK are not ports, a burst is served as single transfers,
+and only 32-bit transfers (``ahb_hsize`` 3'b010) are accepted. ``ahb_hready`` is the bus's
+HREADY and ``ahb_hreadyout`` the slave's own. ``ahb_haddr`` is the byte address in the
+block's 32 KB window. The number of wait states depends on the phase between the clocks and
+has no fixed bound (six for an OKAY transfer at the nominal clocks), so nothing in the
+interconnect may count on a fixed number. ``ahb_hresetn`` is used without a synchronizer, as
+given under Resets.
+
+The six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros are inside the block. Their BIST port is
+tied off in the RTL (``A_BIST_EN``, ``A_BIST_CLK`` and the other ``A_BIST_*`` inputs low), with
+the bit mask ``A_BM`` all ones and ``A_DLY`` high. No memory test port leaves the block, so the
+tables are tested through AHB, where every word of each lane's table can be written and read
+while the lane is idle.
+
+The kit has no -40 C view of the SRAM. The fast corner therefore pairs the standard cells at
+1.32 V and -40 C with the SRAM's 1.32 V and -55 C view, which errs on the safe side for hold,
+and the chip's fast corner should use the same pair.
+
+Keep-outs
+=========
+
+Inside the block each SRAM has a keep-out of 10 um on every side, in which the rows are cut,
+so no standard cell sits there. The final database holds no other placement or routing
+blockage. Over the block, Metal1 to Metal5 hold the cells' rails and the signals across the
+whole core, TopMetal1 carries the vertical straps (2.2 um at a pitch of 75.6 um) and TopMetal2
+the supply pins, so the chip routes nothing over the block.
+
+Hand-off views
+==============
+
+``make views`` builds the hand-off views into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - the final layout
+   * - LEF abstract
+     - the block's abstract, with the antenna values of its pins
+   * - Liberty, slow, typical and fast
+     - timing model of the ports in the functional mode, made by ``write_timing_model`` with one
+       corner per session. Its SDC is the functional one without a driving cell on the clock
+       ports, because ``write_timing_model`` would add that cell's delay to every arc and the
+       chip brings its own clock tree.
+   * - netlist and SPEF
+     - the scan-inserted netlist, and its parasitics at each corner
+   * - SDC
+     - the constraints of the ``func`` and ``shift`` modes
+   * - power
+     - the activity and the power report
+
+The check of the views compares pin names and directions across the LEF, the Liberty files,
+the netlist and the GDS labels, and compares the Liberty arcs with timing on the layout, which
+must agree within 5 ps.

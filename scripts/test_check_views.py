@@ -1,0 +1,369 @@
+"""The views check passes a small consistent set of views and fails each bad copy of one."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+import check_views
+from check_views import (CheckError, check_abstract, check_pins, compare, read_figures, read_labels, read_layer_map,
+                         read_lef, read_model, read_ports, reference_ports)
+
+SCRIPT = Path(__file__).with_name("check_views.py")
+
+LEF = """VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO ppr
+  FOREIGN ppr 0 0 ;
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN adc_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNADIFFAREA 0.0000 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  2 0 2.2 1 ;
+    END
+  END adc_data[0]
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    ANTENNADIFFAREA 0.0000 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.6292 LAYER Metal2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  5 0 5.2 1 ;
+    END
+  END clk
+  PIN trig_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.0000 LAYER Metal3 ;
+    PORT
+      LAYER Metal3 ;
+        RECT  19 5 20 5.2 ;
+    END
+  END trig_data[0]
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  0 2 20 4 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  0 6 20 8 ;
+    END
+  END VSS
+  OBS
+    LAYER Metal1 ;
+     RECT 0 0 20 10 ;
+    LAYER Metal2 ;
+     RECT 0 1.21 20 10 ;
+    LAYER Metal3 ;
+     RECT 0 0 18.79 10 ;
+    LAYER Metal4 ;
+     RECT 0 0 20 10 ;
+    LAYER Metal5 ;
+     RECT 0 0 20 10 ;
+    LAYER TopMetal1 ;
+     RECT 0 0 20 10 ;
+  END
+END ppr
+
+END LIBRARY
+"""
+
+MODEL = """library (ppr_slow_1p08V_125C) {
+  time_unit : "1ns";
+  capacitive_load_unit (1,pF);
+  nom_voltage : 1.08;
+  voltage_map (VDD, 1.08);
+  voltage_map (VSS, 0.0);
+  lu_table_template(template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("0.00100,  0.02340,  0.03900");
+  }
+  type ("adc_data") {
+    base_type : array;
+    bit_width : 1;
+  }
+  cell ("ppr") {
+    area : 200.0
+    is_macro_cell : true;
+    pg_pin("VDD") {
+      voltage_name : VDD;
+      pg_type : primary_power;
+    }
+    pg_pin("VSS") {
+      voltage_name : VSS;
+      pg_type : primary_ground;
+    }
+    pin("clk") {
+      direction : input;
+      clock : true;
+      capacitance : 0.0189;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("0.96118");
+        }
+        cell_fall(scalar) {
+          values("0.81897");
+        }
+      }
+    }
+    bus("adc_data") {
+      bus_type : adc_data;
+      direction : input;
+      capacitance : 0.0000;
+    pin("adc_data[0]") {
+      direction : input;
+      capacitance : 0.0043;
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("1.68762");
+        }
+        fall_constraint(scalar) {
+          values("1.64029");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("-1.60995");
+        }
+        fall_constraint(scalar) {
+          values("-1.53128");
+        }
+      }
+    }
+    }
+    bus("trig_data") {
+      bus_type : trig_data;
+      direction : output;
+      capacitance : 0.0000;
+    pin("trig_data[0]") {
+      direction : output;
+      capacitance : 0.0053;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("0.00100,  0.02340,  0.03900");
+          values("3.82130,3.92370,3.99190");
+        }
+        rise_transition(template_1) {
+          index_1("0.00100,  0.02340,  0.03900");
+          values("0.02654,0.16054,0.25730");
+        }
+        cell_fall(template_1) {
+          index_1("0.00100,  0.02340,  0.03900");
+          values("3.82050,3.91140,3.96950");
+        }
+        fall_transition(template_1) {
+          index_1("0.00100,  0.02340,  0.03900");
+          values("0.02468,0.13117,0.20822");
+        }
+      }
+    }
+    }
+  }
+
+}
+"""
+
+NETLIST = """module ppr (adc_data,
+    clk,
+    trig_data);
+ input [0:0] adc_data;
+ input clk;
+ output [0:0] trig_data;
+
+ sg13g2_buf_1 output1 (.A(clk),
+    .X(trig_data[0]));
+endmodule
+"""
+
+LAYER_MAP = """# layer map
+Metal2           NET,SPNET,PIN,LEFPIN,VIA     10                 0
+Metal2           PIN,LEFPIN                   10                 2
+NAME             Metal2/PIN                   10                 25
+Metal3           PIN,LEFPIN                   30                 2
+NAME             Metal3/PIN                   30                 25
+TopMetal2        PIN,LEFPIN                   134                2
+NAME             TopMetal2/PIN                134                25
+"""
+
+# Pin labels as the flow writes them: name, GDS layer and position in um
+LABELS = [("adc_data[0]", 10, 2.1, 0.5), ("clk", 10, 5.1, 0.5), ("trig_data[0]", 30, 19.5, 5.1),
+          ("VDD", 134, 10.0, 3.0), ("VSS", 134, 10.0, 7.0)]
+
+# What the timing session prints for these ports: the model's own figures, with a little
+# rounding on the outputs
+FIGURES = """[INFO ODB-0227] LEF file read
+figure adc_data[0] clk setup rise -1.60995
+figure adc_data[0] clk hold rise 1.68762
+figure adc_data[0] clk setup fall -1.53128
+figure adc_data[0] clk hold fall 1.64029
+figure trig_data[0] clk output rise 3.92410 load 0.018100
+figure trig_data[0] clk output fall 3.91170 load 0.018100
+"""
+
+
+def write_gds(path, labels):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("ppr")
+    for name, layer, x, y in labels:
+        top.shapes(layout.layer(layer, 25)).insert(db.Text(name, round(x * 1000), round(y * 1000)))
+    layout.write(str(path))
+    return path
+
+
+@pytest.fixture(autouse=True)
+def named_ports(monkeypatch):
+    monkeypatch.setattr(check_views, "INPUTS", ("adc_data[0]",))
+    monkeypatch.setattr(check_views, "OUTPUTS", ("trig_data[0]",))
+
+
+def pin_faults(tmp_path, lef=LEF, model=MODEL, netlist=NETLIST, labels=LABELS):
+    pins, *_ = read_lef(lef)
+    gds = write_gds(tmp_path / "ppr.gds", labels)
+    return check_pins(pins, {"slow": read_model(model)}, read_ports(netlist),
+                      read_labels(gds, read_layer_map(LAYER_MAP)))
+
+
+def timing_faults(model=MODEL, figures=FIGURES):
+    parsed = read_model(model)
+    ports = reference_ports(parsed)
+    return compare(parsed, ports, read_figures(figures, ports))[1]
+
+
+def test_consistent_views_pass(tmp_path):
+    assert pin_faults(tmp_path) == []
+    assert check_abstract(*read_lef(LEF)) == []
+    assert timing_faults() == []
+
+
+def test_output_load_is_the_table_point_above_the_pin_capacitance():
+    ports = reference_ports(read_model(MODEL))
+    assert ports[0] == ("adc_data[0]", "clk", 0.0, None)
+    name, clock, load, point = ports[1]
+    assert (name, clock, point) == ("trig_data[0]", "clk", 1)
+    assert load == pytest.approx(0.0234 - 0.0053)
+
+
+def test_renamed_pin_fails(tmp_path):
+    faults = pin_faults(tmp_path, model=MODEL.replace('pin("adc_data[0]")', 'pin("adc_data[1]")'))
+    assert any("LEF only: adc_data[0]" in fault for fault in faults)
+    assert any("slow Liberty only: adc_data[1]" in fault for fault in faults)
+
+
+def test_direction_mismatch_fails(tmp_path):
+    faults = pin_faults(tmp_path, netlist=NETLIST.replace(" input clk;", " output clk;"))
+    assert faults == ["clk is input in the LEF, output in the netlist"]
+
+
+def test_missing_supply_pin_fails(tmp_path):
+    model = MODEL.replace('pg_pin("VSS")', 'pin("VSS")').replace("pg_type : primary_ground;", "direction : input;")
+    faults = pin_faults(tmp_path, model=model)
+    assert any("supply pins" in fault for fault in faults)
+    assert any("slow Liberty only: VSS" in fault for fault in faults)
+
+
+def test_gds_label_off_its_pin_fails(tmp_path):
+    moved = [("clk", 10, 7.0, 0.5) if name == "clk" else (name, layer, x, y) for name, layer, x, y in LABELS]
+    assert pin_faults(tmp_path, labels=moved) == ["GDS label clk on Metal2 at (7, 0.5) lies on no LEF shape of the pin"]
+    wrong_layer = [("clk", 30, 5.1, 0.5) if name == "clk" else label for label in LABELS for name in [label[0]]]
+    assert len(pin_faults(tmp_path, labels=wrong_layer)) == 1
+    unlabelled = [label for label in LABELS if label[0] != "trig_data[0]"]
+    assert pin_faults(tmp_path, labels=unlabelled) == ["LEF only: trig_data[0]"]
+
+
+def test_shifted_arc_fails():
+    shifted = MODEL.replace('values("-1.60995")', 'values("-1.60395")')
+    assert timing_faults(model=shifted) == [
+        "adc_data[0] setup rise on clk: model -1.6039 ns, layout -1.6099 ns"]
+    within = MODEL.replace('values("-1.60995")', 'values("-1.60595")')
+    assert timing_faults(model=within) == []
+    slower = MODEL.replace("3.82050,3.91140", "3.82050,3.92140")
+    assert timing_faults(model=slower) == ["trig_data[0] output fall on clk: model 3.9214 ns, layout 3.9117 ns"]
+
+
+def test_abstract_faults():
+    assert check_abstract(*read_lef(LEF.replace("    ANTENNADIFFAREA 0.7086 LAYER Metal3 ;\n", ""))) == [
+        "LEF pin trig_data[0] has no ANTENNAGATEAREA or no ANTENNADIFFAREA"]
+    assert check_abstract(*read_lef(LEF.replace("ANTENNAGATEAREA 0.1807", "ANTENNAGATEAREA 0"))) == [
+        "LEF input adc_data[0] has no gate area"]
+    supply_low = LEF.replace("      LAYER TopMetal2 ;\n        RECT  0 2 20 4 ;",
+                             "      LAYER Metal5 ;\n        RECT  0 2 20 4 ;")
+    assert check_abstract(*read_lef(supply_low)) == ["LEF supply pin VDD is not on TopMetal2 alone"]
+    open_top = LEF.replace("    LAYER TopMetal1 ;\n     RECT 0 0 20 10 ;\n", "")
+    assert len(check_abstract(*read_lef(open_top))) == 1
+    inside = LEF.replace("RECT  19 5 20 5.2 ;", "RECT  18 5 19 5.2 ;")
+    assert check_abstract(*read_lef(inside)) == ["LEF pin trig_data[0] does not reach the macro's edge"]
+
+
+@pytest.mark.parametrize("model, message", [
+    (MODEL.replace("timing_type : hold_rising;", "timing_type : skew_rising;"), "unparsed timing type"),
+    (MODEL.replace('values("1.68762");', 'values("1.68x62");'), "unparsed numbers"),
+    (MODEL.replace('values("3.82130,3.92370,3.99190");', 'values("3.82130,3.92370");'), "values for its index"),
+    (MODEL.replace("    pg_pin(\"VDD\") {", "    leakage_power() {\n    }\n    pg_pin(\"VDD\") {"), "unparsed group"),
+])
+def test_unparsed_model_fails(model, message):
+    with pytest.raises(CheckError, match=message):
+        read_model(model)
+
+
+def test_unparsed_abstract_fails():
+    with pytest.raises(CheckError, match="unparsed LEF statement"):
+        read_lef(LEF.replace("    USE GROUND ;\n", "    USE GROUND ;\n    NETEXPR \"gnd VSS\" ;\n"))
+    with pytest.raises(CheckError, match="no END"):
+        read_lef(LEF.replace("END ppr\n\nEND LIBRARY\n", ""))
+
+
+def test_missing_or_unparsed_figures_fail():
+    ports = reference_ports(read_model(MODEL))
+    with pytest.raises(CheckError, match="no figure for trig_data\\[0\\] output fall"):
+        read_figures("\n".join(FIGURES.splitlines()[:-1]), ports)
+    with pytest.raises(CheckError, match="unparsed figure line"):
+        read_figures(FIGURES.replace("setup rise -1.60995", "setup rise nan"), ports)
+    with pytest.raises(CheckError, match="given twice"):
+        read_figures(FIGURES + "figure adc_data[0] clk hold fall 1.64029\n", ports)
+
+
+def test_missing_view_fails(tmp_path):
+    views = tmp_path / "views"
+    views.mkdir()
+    (views / "ppr.lef").write_text(LEF)
+    result = subprocess.run([sys.executable, SCRIPT, views, "--odb", tmp_path / "6_final.odb", "--tech-lef",
+                             tmp_path / "tech.lef", "--lef", tmp_path / "cells.lef", "--liberty",
+                             f"slow={tmp_path / 'slow.lib'}", "--sdc", tmp_path / "views.sdc", "--layer-map",
+                             tmp_path / "map"], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "FAIL missing" in result.stderr
+    assert "ppr.gds" in result.stderr and "ppr_slow_1p08V_125C.lib" in result.stderr

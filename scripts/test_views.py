@@ -1,0 +1,174 @@
+"""The views script sums antenna areas, opens the obstructions at the pins and marks supply pins."""
+
+import pytest
+
+from check_views import check_abstract, read_lef, read_model
+from views import ViewError, bit_ranges, cell_antennas, finish_abstract, finish_model, layer_spacing, port_antennas
+
+CELLS = """MACRO sg13g2_buf_1
+  PIN A
+    DIRECTION INPUT ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.1807 LAYER Metal1 ;
+  END A
+  PIN X
+    DIRECTION OUTPUT ;
+    ANTENNADIFFAREA 0.7086 LAYER Metal1 ;
+  END X
+END sg13g2_buf_1
+MACRO sg13g2_buf_4
+  PIN A
+    DIRECTION INPUT ;
+    ANTENNAMODEL OXIDE1 ;
+      ANTENNAGATEAREA 0.3146 LAYER Metal1 ;
+  END A
+END sg13g2_buf_4
+"""
+
+CONNECTIONS = """port\tclk\tINPUT
+pin\tclk\tclkbuf_0\tsg13g2_buf_4\tA
+pin\tclk\tdelaybuf_0\tsg13g2_buf_4\tA
+port\ty\tOUTPUT
+pin\ty\toutput1\tsg13g2_buf_1\tX
+pin\ty\tsense\tsg13g2_buf_1\tA
+"""
+
+TECH = """LAYER Metal2
+  TYPE ROUTING ;
+  SPACINGTABLE
+  PARALLELRUNLENGTH 0.00    1.00    10.00
+  WIDTH 0.00        0.21    0.21    0.21
+  WIDTH 0.39        0.21    0.24    0.24 ;
+END Metal2
+LAYER TopMetal1
+  TYPE ROUTING ;
+  SPACING 1.64 ;
+END TopMetal1
+"""
+
+# As write_abstract_lef writes it: no antenna data, obstructions shape by shape
+ABSTRACT = """VERSION 5.8 ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO ppr
+  FOREIGN ppr 0 0 ;
+  CLASS BLOCK ;
+  SIZE 20 BY 10 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT  5 0 5.2 1 ;
+    END
+  END clk
+  PIN y
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  19 5 20 5.2 ;
+    END
+  END y
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT  0 2 20 4 ;
+    END
+  END VDD
+  OBS
+    LAYER Metal2 ;
+     RECT  6 2 7 3 ;
+    LAYER TopMetal2 ;
+     RECT  0 0 20 10 ;
+  END
+END ppr
+
+END LIBRARY
+"""
+
+SPACINGS = {"Metal1": 0.18, "Metal2": 0.21, "Metal3": 0.21, "Metal4": 0.21, "Metal5": 0.21, "TopMetal1": 1.64}
+
+MODEL = """library (ppr_fast_1p32V_m40C) {
+  nom_voltage                    : 1.32;
+
+  cell ("ppr") {
+    pin("VDD") {
+      direction : input;
+      capacitance : 0.0000;
+    }
+    pin("clk") {
+      direction : input;
+      capacitance : 0.0189;
+    }
+  }
+}
+"""
+
+
+def test_port_areas_sum_the_cell_pins_on_the_net(tmp_path):
+    (tmp_path / "cells.lef").write_text(CELLS)
+    areas = port_antennas(CONNECTIONS, cell_antennas([tmp_path / "cells.lef"]))
+    assert areas["clk"] == pytest.approx([0.6292, 0.0])
+    assert areas["y"] == pytest.approx([0.1807, 0.7086])
+
+
+def test_port_areas_need_every_cell_pin(tmp_path):
+    (tmp_path / "cells.lef").write_text(CELLS)
+    cells = cell_antennas([tmp_path / "cells.lef"])
+    with pytest.raises(ViewError, match="no LEF pin sg13g2_buf_4/X"):
+        port_antennas(CONNECTIONS + "pin\tclk\tspare\tsg13g2_buf_4\tX\n", cells)
+    cells[("sg13g2_buf_4", "A")]["gate"] = 0.0
+    with pytest.raises(ViewError, match="no gate area"):
+        port_antennas(CONNECTIONS, cells)
+
+
+def test_spacing_is_the_widest_for_a_narrow_neighbour(tmp_path):
+    (tmp_path / "tech.lef").write_text(TECH)
+    assert layer_spacing(tmp_path / "tech.lef", "Metal2") == pytest.approx(0.21)
+    assert layer_spacing(tmp_path / "tech.lef", "TopMetal1") == pytest.approx(1.64)
+
+
+def test_finished_abstract_has_antennas_and_open_pins():
+    text, pins = finish_abstract(ABSTRACT, {"clk": [0.6292, 0.0], "y": [0.1807, 0.7086]}, SPACINGS)
+    lef_pins, obstructions, size = read_lef(text)
+    assert check_abstract(lef_pins, obstructions, size) == []
+    assert (lef_pins["clk"]["gate"], lef_pins["clk"]["diff"]) == (0.6292, 0.0)
+    assert "TopMetal2" not in obstructions
+
+    # Each obstruction covers the outline less a notch of one spacing around the pins on its layer
+    def area(boxes):
+        return sum((right - left) * (top - bottom) for left, bottom, right, top in boxes)
+
+    assert area(obstructions["Metal1"]) == pytest.approx(200)
+    assert area(obstructions["Metal2"]) == pytest.approx(200 - (0.2 + 0.42) * 1.21)
+    assert area(obstructions["Metal3"]) == pytest.approx(200 - 1.21 * (0.2 + 0.42))
+    for left, bottom, right, top in obstructions["Metal2"]:
+        assert right <= 4.79 + 1e-9 or left >= 5.41 - 1e-9 or bottom >= 1.21 - 1e-9
+
+
+def test_abstract_faults_stop_the_views():
+    with pytest.raises(ViewError, match="ports and abstract pins differ: y"):
+        finish_abstract(ABSTRACT, {"clk": [0.6292, 0.0]}, SPACINGS)
+    with pytest.raises(ViewError, match="supply pins"):
+        finish_abstract(ABSTRACT.replace("LAYER TopMetal2 ;\n        RECT  0 2", "LAYER Metal5 ;\n        RECT  0 2"),
+                        {"clk": [0.6292, 0.0], "y": [0.1807, 0.7086]}, SPACINGS)
+
+
+def test_supply_pins_become_pg_pins():
+    pins = {"VDD": {"use": "POWER"}, "clk": {"use": "SIGNAL"}}
+    model = read_model(finish_model(MODEL, pins))
+    assert model["supplies"] == {"VDD": "primary_power"}
+    assert list(model["pins"]) == ["clk"]
+    assert "voltage_map (VDD, 1.32);" in finish_model(MODEL, pins)
+    with pytest.raises(ViewError, match="not a plain input"):
+        finish_model(MODEL.replace("capacitance : 0.0000;", "timing() {\n      }"), pins)
+
+
+def test_bits_join_into_ranges():
+    names = [f"a[{bit}]" for bit in (0, 1, 2, 5)] + ["clk", "b[7]"]
+    assert bit_ranges(names) == ["a[2:0]", "a[5]", "b[7]", "clk"]
