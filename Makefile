@@ -158,14 +158,17 @@ cell-kinds:
 	python3 scripts/cell_kinds.py $(REPORT_DB)
 
 # Proof that the surviving mutant, the MAC slot code without its reset, changes no lane output
-# under legal resets, then the same miter on the slot 0 HOLD register, which must fail on the
-# lane outputs. SymbiYosys exits with 2 on a failed assertion.
+# under legal resets, then the same miter on two registers whose reset the outputs show, which
+# must fail on the lane outputs. SymbiYosys exits with 2 on a failed assertion.
 FORMAL_WORK = $(CURDIR)/build/formal
 formal:
 	mkdir -p $(FORMAL_WORK)
 	cd formal && sby -f -d $(FORMAL_WORK)/survivor reset_mutant.sby survivor
-	cd formal && sby -f -d $(FORMAL_WORK)/control reset_mutant.sby control; test $$? -eq 2
-	grep -q 'failed assertion lane_miter.lane_outputs' $(FORMAL_WORK)/control/logfile.txt
+	for control in control_hold control_code; do \
+	  (cd formal && sby -f -d $(FORMAL_WORK)/$$control reset_mutant.sby $$control); \
+	  test $$? -eq 2 && grep -q 'failed assertion lane_miter.lane_outputs' $(FORMAL_WORK)/$$control/logfile.txt \
+	    || { echo "FAIL $$control did not fail on the lane outputs"; exit 1; }; \
+	done
 
 # Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
 # as PICTURE

@@ -75,7 +75,9 @@ fix was needed. The specification is written with these fixes in.
      - medium
      - IN and OUT are gated per lane, a disabled lane's OUT is loaded with zeros once, and the
        slot code sits below the lane gate.
-     - routed power runs (pending), from bench runs ``idle``, ``partial`` and ``workload``
+     - ``make power`` (``scripts/power.py``) on the routed design, from bench runs ``idle``,
+       ``partial`` and ``workload``. In run 9 idle takes 4.33 mW (11.7%) and partial load
+       15.48 mW (41.9%) of the full 36.91 mW at the slow corner.
    * - R10
      - The cell ceiling in the limits is twice the requirement's 32,000 cells.
      - none
@@ -117,6 +119,11 @@ Further cases were found by reading the plan and the requirements after the revi
        the typical corner.
      - medium
      - The specification computes the three figures and both ratios at the slow corner over
-       standard cells only. The power scripts come with the routed database and are not
-       built yet.
-     - routed power runs (pending)
+       standard cells only. ``make power`` (``scripts/power.py``) simulates the three bench runs
+       on the netlist of the routed database and reads their activity into OpenROAD with the
+       routed extraction at the slow and typical corners. It fails when a ratio misses its
+       limit at the slow corner or when the dumps annotate less than 95% of the pins, and
+       ``make signoff`` runs it too.
+     - ``make power`` on run 9: full load 36.91 mW, partial 15.48 mW (41.9%) and idle
+       4.33 mW (11.7%) at the slow corner, and 44.78, 18.81 and 5.33 mW at the typical
+       corner

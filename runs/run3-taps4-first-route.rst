@@ -3,8 +3,8 @@ Run 3: four taps through routing to GDS
 =======================================
 
 Run 3 took the run 2 netlist and floorplan on through the clock tree, routing, fill and GDS
-with the flow as committed in 1a30807, to see what the next milestone faces. No sign-off run
-was made on it, and its figures are the flow's own.
+with the flow as committed in 1a30807, to see what the routed design would have to overcome.
+No sign-off run was made on it, and its figures are the flow's own.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ From the final report::
     wns max -0.35
     clk period_min = 8.67 fmax = 115.34
 
-Two things stand out and are left for the next milestone. The tree builder put 360
+Two things stand out, and later runs took both up. The tree builder put 360
 ``sg13g2_buf_16`` delay buffers (``delaybuf_*_clk``) on the clk tree, which add about 2 ns of
 insertion ahead of the registers and show at the head of the worst paths. The worst setup
 path runs from the reset synchronizer to a recovery check, which ties in with the open reset

@@ -55,7 +55,8 @@ every flop without a reset gets a tie cell of its own. The scan chains (826 flop
 chains, 824 on the seventh, 99 on ahb_hclk) shift in order, and the four-state reset
 simulation passes. The testbench, coverage and mutants pass on this RTL; one mutant, the
 removed reset of the MAC stage's slot code, survives, because that register is cleared by its
-own clock within one cycle of a reset that lasts at least twelve.
+own clock within one cycle of a reset that lasts at least twelve. ``make formal`` later proved
+that no legal reset shows it at the lane's outputs.
 
 The early sign-off groups and the floorplan check pass as in run 2.
 

@@ -28,7 +28,7 @@ check passed.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Compute clock, setup at slow, hold at slow, typical and fast, both modes | 8.3166 ns | setup +0.072 ns, hold +0.035 ns (worst over modes and corners, extracted, 5% OCV) | run 9, sign-off |
+| Compute clock, setup at slow, hold at slow, typical and fast, both modes | 8.3166 ns | setup +0.072 ns, hold +0.035 ns (worst over modes and corners, extracted, 5% OCV, the fast corner with the SRAM's -55 C view, as the kit has no -40 C one) | run 9, sign-off |
 | Fabric clock | 20 ns | met in the same run | run 9, sign-off |
 | Scan shift | 25 MHz, full scan | 8 chains (826 x 6, 824 and 99 flops) shift in order on the final netlist (`make scan-shift`) | run 9 |
 | Throughput | 3 channels per lane per crossing | 3.000 | bench run workload |
@@ -75,7 +75,10 @@ Open:
 - Placed cells are 16% over the 32,000 estimate at the smallest filter length the architects
   accept; no value of TAPS brings them within 10%.
 - One mutant survives: the removed reset of the MAC stage's slot code, which its own clock
-  clears within one cycle of any legal reset, so no port shows it.
+  clears within one cycle of any legal reset, so no port shows it. `make formal` proves this by
+  k-induction on a miter of the lane against the mutant, which keeps every lane output equal
+  from any common start under the specification's reset rules (about 9 minutes), while the same
+  miter fails for two registers whose lost reset does show.
 - Placement leaves the south-west and south-east corners of the core nearly empty.
 - The hand-off views (LEF, Liberty at both corners) are not built yet.
 
