@@ -17,7 +17,7 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report scan-shift \
+.PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report clock-report scan-shift \
   gate-coverage cell-kinds formal power current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
   clean-flow picture FORCE
 all: final
@@ -143,6 +143,16 @@ timing-report:
 	  $(if $(CLOCK_TREE_BUILT),CLOCK_TREE_BUILT=1) PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) \
 	  openroad -no_init -exit flow/report_timing.tcl > $(WORK)/timing_report.log 2>&1
 	grep -E '^(worst slack|tns)' $(WORK)/timing_report.log
+
+# Clock arrival by group of registers at the slow and fast corners, on the final database
+# with the routed extraction, against the mean arrival that the port budgets count from
+clock-report:
+	for corner in slow fast; do \
+	  CORNER=$$corner ODB=$(FINAL_DB) SPEF=$(RESULTS)/5_eco_$$corner.spef SDC=flow/ppr_func.sdc \
+	    PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) openroad -no_init -exit flow/clock_report.tcl \
+	    > $(WORK)/clock_report_$$corner.log 2>&1 || { tail -5 $(WORK)/clock_report_$$corner.log; exit 1; }; \
+	  grep -E '^(corner|clock [a-z]+:|hold)' $(WORK)/clock_report_$$corner.log; \
+	done
 
 # Scan chains of a saved database (REPORT_DB), traced in its netlist and flushed in a
 # gate-level simulation at the shift period

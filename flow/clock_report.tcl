@@ -77,14 +77,27 @@ proc clock_depth {pin} {
   return $depth
 }
 
-set port_registers {}
-if {[info exists ::env(PORT_REGISTERS)]} {
-  set stream [open $::env(PORT_REGISTERS)]
-  foreach line [split [read $stream] "\n"] {
-    if {$line ne ""} { lappend port_registers $line }
-  }
-  close $stream
+# Registers on port paths: those that the data inputs reach and those that reach the outputs,
+# scan and test controls left out
+proc clock_pin_of {pin} {
+  return [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
 }
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_name $port]] && [get_name $port] ne "test_mode"} { lappend inputs $port }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_name $port]]} { lappend outputs $port }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to $outputs -startpoints_only -flat]] {
+  foreach clock_pin [clock_pin_of $pin] {
+    lappend port_registers [get_full_name $clock_pin]
+  }
+}
+set port_registers [lsort -unique $port_registers]
 
 array set arrivals {}
 array set depths {}
@@ -127,19 +140,24 @@ foreach clock [lsort [array names clock_of]] {
   set center [mean $values]
   puts [format "clock %s: %d registers, mean %.3f, least %.3f, greatest %.3f" $clock [llength $values] \
     $center [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  set worst 0.0
-  set worst_pin ""
-  foreach pin $port_registers {
-    if {![info exists pin_clock($pin)] || $pin_clock($pin) ne $clock} continue
-    set distance [expr {abs($pin_arrival($pin) - $center)}]
-    if {$distance > $worst} {
-      set worst $distance
-      set worst_pin $pin
+  # Port registers apart from the clock gates on port paths, whose own pins lead their
+  # registers by a gate delay
+  foreach kind {register gate} {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $port_registers {
+      if {![info exists pin_clock($pin)] || $pin_clock($pin) ne $clock} continue
+      if {[string match *gate_cell/CLK $pin] != ($kind eq "gate")} continue
+      set distance [expr {abs($pin_arrival($pin) - $center)}]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_pin $pin
+      }
     }
-  }
-  if {$worst_pin ne ""} {
-    puts [format "clock %s: port register farthest from the mean %.3f ns (%s, %.3f)" $clock $worst \
-      $worst_pin $pin_arrival($worst_pin)]
+    if {$worst_pin ne ""} {
+      puts [format "clock %s: port %s farthest from the mean %.3f ns (%s, %.3f)" $clock $kind $worst \
+        $worst_pin $pin_arrival($worst_pin)]
+    }
   }
 }
 
