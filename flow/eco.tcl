@@ -33,6 +33,29 @@ global_route -start_incremental
 
 set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
+
+# On extracted parasitics repair_design cannot rebuffer a net, so a long net that detours round
+# an SRAM can stay over its slew or capacitance limit. Such a net gets an sg13g2_buf_8 beside
+# its driver, which then drives only the buffer.
+with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+set drivers [dict create]
+foreach line [split $violations "\n"] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
+  if {[llength $pin] != 1} continue
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $net
+  }
+}
+set index 0
+dict for {name net} $drivers {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [string map {[ \[ ] \]} $name]]]] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+  incr index
+}
+utl::info FLW 734 "$index nets over their slew or capacitance limit driven by a new buffer"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
