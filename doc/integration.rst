@@ -8,7 +8,7 @@ signal pins on all four edges and its supply pins on TopMetal2. These notes give
 needs around it. The ports, registers and bus behaviour are in the interface document, and the
 function, timing budget and resets in the specification.
 
-Every figure here comes from run 9, the run of record (commit a136d38, final layout and
+Every figure here comes from run 12, the run of record (commit fe4168c, final layout and
 sign-off of that run). ``make integration-figures`` prints the outline, pins, straps, strap
 currents, IR share, clock arrivals and port windows again from the final layout and sign-off
 output of the current build, so that the tables can be renewed from a later run.
@@ -16,7 +16,7 @@ output of the current build, so that the tables can be renewed from a later run.
 Outline and pins
 ================
 
-.. list-table:: Outline (run 9)
+.. list-table:: Outline (run 12)
    :header-rows: 1
 
    * - Item
@@ -37,7 +37,7 @@ Every signal pin touches the die edge. Pins on the south and north edges are Met
 along the edge are pin centres, measured from the die's lower left corner (x on the south and
 north edges, y on the east and west edges).
 
-.. list-table:: Signal pins (run 9)
+.. list-table:: Signal pins (run 12)
    :header-rows: 1
 
    * - Pins
@@ -157,7 +157,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across t
 from the west edge to the east edge, and VDD and VSS alternate with 31.8 um between
 neighbouring straps.
 
-.. list-table:: Supply straps on TopMetal2 (run 9)
+.. list-table:: Supply straps on TopMetal2 (run 12)
    :header-rows: 1
 
    * - Net
@@ -186,14 +186,14 @@ beside one of these 6 um straps for more than 50 um keeps 5 um from it (the kit'
 TM2.bR).
 
 Sign-off solved the static IR drop with every strap held at its supply over its whole length,
-as an ideal source, using the workload's power at the typical corner (46.1 mW at 1.2 V).
+as an ideal source, using the workload's power at the typical corner (47.6 mW at 1.2 V).
 Sign-off's current file lists every resistor of the solved grid with its two nodes. The current
 of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps below (the
 rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry no current
-in that solution. Each rail's straps add up to 38.41 mA, which is the 46.1 mW at 1.2 V. The
+in that solution. Each rail's straps add up to 39.66 mA, which is the 47.6 mW at 1.2 V. The
 south half of the block, with the lane front ends, draws most of it.
 
-.. list-table:: Current of each strap, workload at the typical corner (run 9)
+.. list-table:: Current of each strap, workload at the typical corner (run 12)
    :header-rows: 1
 
    * - VDD strap, y (um)
@@ -201,81 +201,81 @@ south half of the block, with the lane front ends, draws most of it.
      - VSS strap, y (um)
      - Current (mA)
    * - 74.08
-     - 1.726
+     - 1.471
      - 36.28
-     - 1.358
+     - 1.119
    * - 149.68
-     - 2.068
+     - 1.665
      - 111.88
-     - 1.522
+     - 1.145
    * - 225.28
-     - 3.160
+     - 2.685
      - 187.48
-     - 2.497
+     - 1.925
    * - 300.88
-     - 4.244
+     - 4.023
      - 263.08
-     - 3.778
+     - 3.221
    * - 376.48
-     - 4.464
+     - 4.528
      - 338.68
-     - 4.424
+     - 4.450
    * - 452.08
-     - 4.509
+     - 4.655
      - 414.28
-     - 4.477
+     - 4.617
    * - 527.68
-     - 4.606
+     - 4.957
      - 489.88
-     - 4.540
+     - 4.769
    * - 603.28
-     - 4.558
+     - 5.315
      - 565.48
-     - 4.690
+     - 5.102
    * - 678.88
-     - 2.953
+     - 3.259
      - 641.08
-     - 3.818
+     - 4.614
    * - 754.48
-     - 1.902
+     - 2.105
      - 716.68
-     - 2.308
+     - 2.698
    * - 830.08
-     - 1.296
+     - 1.420
      - 792.28
-     - 1.515
+     - 1.792
    * - 905.68
-     - 1.000
+     - 1.097
      - 867.88
-     - 1.133
+     - 1.196
    * - 981.28
-     - 0.716
+     - 0.853
      - 943.48
-     - 0.837
+     - 1.026
    * - 1,056.88
-     - 0.497
+     - 0.674
      - 1,019.08
-     - 0.594
+     - 0.806
    * - 1,132.48
-     - 0.387
+     - 0.517
      - 1,094.68
-     - 0.470
+     - 0.599
    * - 1,208.08
-     - 0.326
+     - 0.438
      - 1,170.28
-     - 0.452
+     - 0.582
    * - total
-     - 38.41
+     - 39.66
      - total
-     - 38.41
+     - 39.66
 
-Of the 2% static IR drop allowed per rail, the block uses 2.32 mV (0.193%) on VDD and 2.67 mV
-(0.223%) on VSS, measured from the TopMetal2 straps. That is 11.1% of the budget. The remaining
-1.777% (21.3 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
+Of the 2% static IR drop allowed per rail, the block uses 0.99 mV (0.082%) on VDD and 2.12 mV
+(0.177%) on VSS, measured from the TopMetal2 straps. That is 8.8% of the budget. The remaining
+1.823% (21.9 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
 strap ends must fit in it.
 
 Note that the block's share assumes an ideal strap. A strap fed only at its two ends adds the
-drop along its own length, estimated at up to 2.88 mV on VDD (strap at 603.28 um) and 2.96 mV
+drop along its own length, estimated at up to 3.38 mV on VDD (strap at 603.28 um) and 3.17 mV
 on VSS (strap at 565.48 um). The estimate holds each strap's via currents as sign-off found
 them on a 6 um line of 0.0145 ohm per square, and that drop also counts against the chip's
 share.
@@ -284,26 +284,28 @@ Clocks
 ======
 
 ``clk`` comes from the chip clock input at 120.24 MHz (8.3166 ns). ``ahb_hclk`` is the AHB
-system's HCLK at 50 MHz and is asynchronous to ``clk``. Each clock reaches its registers through the block's own tree, so the insertion delay below
-lies between the clock pin and the registers. It is sign-off's mean clock arrival over the
-registers of each clock (SRAMs and clock gates left out), each register taken midway between
-its early and late arrival.
+system's HCLK at 50 MHz and is asynchronous to ``clk``. Each clock reaches its registers through
+the block's own tree, so the insertion delay below lies between the clock pin and the registers.
+The tree is balanced against the timer, so that every branch reaches its registers at the same
+mean time whatever its gate depth (specification, section Clock tree). The insertion delay is
+sign-off's mean clock arrival over the registers of each clock (SRAMs and clock gates left
+out), each register taken midway between its early and late arrival.
 
-.. list-table:: Insertion delay, mean clock arrival at the registers (run 9, sign-off)
+.. list-table:: Insertion delay, mean clock arrival at the registers (run 12, sign-off)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ahb_hclk`` (ns)
    * - slow, 1.08 V, 125 C
-     - 3.397
-     - 0.975
+     - 3.078
+     - 0.859
    * - typical, 1.20 V, 25 C
-     - 2.109
-     - 0.616
+     - 1.931
+     - 0.549
    * - fast, 1.32 V, -40 C
-     - 1.388
-     - 0.409
+     - 1.288
+     - 0.366
 
 The port budgets of the specification (section Timing budget) count from this mean arrival and
 not from the clock pin. The SDC of each mode sets every port delay against the register whose
@@ -313,7 +315,7 @@ are clocked together with the block's registers. In a chip clock tree the block'
 is a sink with this insertion delay. Counted from the clock edge at the block's pin, the ports
 may change only in the following windows:
 
-.. list-table:: Port windows after the clock edge at the block's clock pin (run 9)
+.. list-table:: Port windows after the clock edge at the block's clock pin (run 12)
    :header-rows: 1
 
    * - Ports
@@ -325,27 +327,27 @@ may change only in the following windows:
    * - ``adc_data``, ``adc_strobe`` (in)
      - ``clk``
      - 3.3 / 0
-     - 3.40 to 6.70
-     - 2.11 to 5.41
-     - 1.39 to 4.69
+     - 3.08 to 6.38
+     - 1.93 to 5.23
+     - 1.29 to 4.59
    * - ``trig_data``, ``trig_strobe`` (out)
      - ``clk``
      - 4.2 / 0
-     - 3.40 to 7.51
-     - 2.11 to 6.23
-     - 1.39 to 5.50
+     - 3.08 to 7.19
+     - 1.93 to 6.05
+     - 1.29 to 5.40
    * - ``ahb_*`` inputs, ``ahb_hresetn`` included
      - ``ahb_hclk``
      - 9 / 0
-     - 0.98 to 9.98
-     - 0.62 to 9.62
-     - 0.41 to 9.41
+     - 0.86 to 9.86
+     - 0.55 to 9.55
+     - 0.37 to 9.37
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (out)
      - ``ahb_hclk``
      - 9 / 0
-     - 0.98 to 11.98
-     - 0.62 to 11.62
-     - 0.41 to 11.41
+     - 0.86 to 11.86
+     - 0.55 to 11.55
+     - 0.37 to 11.37
 
 An input may change from the insertion delay on until the maximum external delay after it, and
 must then hold until the next edge reaches the block's registers. An output changes from the
@@ -358,10 +360,10 @@ registers can break hold inside the block unless its own path delay covers the l
 synchronizer's first flop, with no hold check. In the ``shift`` mode every port has an
 external delay of 10 ns in the 40 ns period, on the clock of its side.
 
-The port registers do not all sit at the mean. At the slow corner the 42 OUT registers of lane
-4 reach their clock 0.577 ns after the mean, against the 0.5 ns that sign-off allows, and this
-is the block's one open sign-off item. The block's own timing of the ports includes it (output
-setup slack +2.51 ns at the slow corner in run 9).
+The port registers sit close to the mean. At the slow corner each ``clk`` port register reaches
+its clock within 0.097 ns of the mean and each ``ahb_hclk`` port register within 0.032 ns,
+against the 0.5 ns and 0.6 ns that sign-off allows. The block's own timing of the ports
+includes these offsets (output setup slack +3.11 ns at the slow corner in run 12).
 
 Resets
 ======
@@ -403,7 +405,7 @@ Scan
 The design has full scan in eight chains, stitched after placement. Each chain runs on one
 clock and one edge, so it needs no lockup latch.
 
-.. list-table:: Scan chains (run 9, ``make scan-shift`` on the final netlist)
+.. list-table:: Scan chains (run 12, ``make scan-shift`` on the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -423,9 +425,9 @@ clock and one edge, so it needs no lockup latch.
      - 99
      - ``scan_in[7]``, ``scan_out[7]``
 
-For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In run 9
+For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In run 12
 every chain shifted in order at 40 ns on the final netlist, and the shift mode met setup with
-+23.17 ns at the slow corner and hold with +0.035 ns at the fast corner. ``scan_en`` is the TE
++23.59 ns at the slow corner and hold with +0.029 ns at the fast corner. ``scan_en`` is the TE
 input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
 ``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n`` drives the flops'
 resets directly. Capture (``scan_en`` low, ``test_mode`` high) is not timed as a mode of its
@@ -460,13 +462,13 @@ Keep-outs
 Inside the block each SRAM has a keep-out of 10 um on every side, in which the rows are cut,
 so no standard cell sits there. The final database holds no other placement or routing
 blockage. Over the block, Metal1 to Metal5 hold the cells' rails and the signals across the
-whole core, TopMetal1 carries the vertical straps (2.2 um at a pitch of 75.6 um) and TopMetal2
+whole core, TopMetal1 carries the vertical straps (4.4 um at a pitch of 75.6 um) and TopMetal2
 the supply pins, so the chip routes nothing over the block.
 
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views into ``build/views``.
+``make views`` builds the hand-off views of the final layout into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -477,18 +479,67 @@ Hand-off views
    * - GDS
      - the final layout
    * - LEF abstract
-     - the block's abstract, with the antenna values of its pins
+     - the block's abstract. Each signal pin carries the gate and diffusion area of the cells
+       on its net (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``). Metal1 to Metal5 and TopMetal1
+       are obstructed solid over the whole block, except for a notch at each pin that keeps the
+       layer's spacing around the pin.
    * - Liberty, slow, typical and fast
-     - timing model of the ports in the functional mode, made by ``write_timing_model`` with one
-       corner per session. Its SDC is the functional one without a driving cell on the clock
-       ports, because ``write_timing_model`` would add that cell's delay to every arc and the
-       chip brings its own clock tree.
+     - timing model of the ports in the functional mode, made by ``write_timing_model`` in one
+       OpenROAD run per corner, with only that corner's libraries and extraction loaded. Its SDC
+       (``flow/ppr_views.sdc``) reads the functional one but leaves the clock ports undriven and
+       the outputs unloaded. A driving cell on a clock port would add its delay to every arc,
+       and a load would shift every clock to output arc, while the chip brings its own clock
+       tree and loads.
    * - netlist and SPEF
-     - the scan-inserted netlist, and its parasitics at each corner
+     - the scan-inserted netlist (``6_final.v``) with the flow's extraction at each corner:
+       ``5_eco_slow.spef`` (max RC), ``5_eco.spef`` (typical) and ``5_eco_fast.spef`` (min RC)
    * - SDC
      - the constraints of the ``func`` and ``shift`` modes
    * - power
-     - the activity and the power report
+     - the activity and the power report of each of the three runs of ``make power`` (full,
+       partial and idle)
+
+The timing models hold the following arcs, the same at every corner.
+
+.. list-table:: Arcs of the timing models
+   :header-rows: 1
+
+   * - Pins
+     - Related clock
+     - Arcs
+   * - ``adc_data``, ``adc_strobe``
+     - ``clk``
+     - setup and hold
+   * - ``rst_n``
+     - ``clk``
+     - setup
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - hold
+   * - ``ahb_*`` inputs, ``ahb_hresetn`` included
+     - ``ahb_hclk``
+     - setup and hold
+   * - ``scan_in[7]``
+     - ``ahb_hclk``
+     - hold
+   * - ``trig_data``, ``trig_strobe``, ``scan_out[6:0]``
+     - ``clk``
+     - clock to output
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_out[7]``
+     - ``ahb_hclk``
+     - clock to output
+   * - ``clk``, ``ahb_hclk``
+     - the pin itself
+     - min and max clock tree path
+   * - ``scan_en``, ``test_mode``
+     - none
+     - none
+
+The models carry no OCV derate and no clock uncertainty, because ``write_timing_model`` leaves
+them out, so the chip must apply its own. The clock tree path arcs hold the insertion delay and
+count only where the chip propagates its clocks. The ``func`` and ``shift`` SDCs source
+``/opt/signoff/sdc.tcl`` from the sign-off installation for ``at_mean_arrival``, so they can
+be read only where that file is installed.
 
 The check of the views compares pin names and directions across the LEF, the Liberty files,
 the netlist and the GDS labels, and compares the Liberty arcs with timing on the layout, which

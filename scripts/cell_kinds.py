@@ -36,6 +36,7 @@ NAMES = [
     (r"(clkbuf|delaybuf|clkload|clock_split|clock_delay)", "clock-tree buffers and loads"),
     (r"(hold|reset_hold_delay|eco_hold_delay)", "hold buffers"),
     (r"(place|fanout|input|output|rebuffer|split|wire|load_slew|max_cap|max_length)\d", "port and repair buffers"),
+    (r"eco_drive_\d", "port and repair buffers"),
     (r"(scan_in_buffer|scan_out_buffer|scan_en_buffer|test_mode_buffer)", "scan and test-control buffers"),
 ]
 

@@ -236,6 +236,12 @@ class Layout:
         for box in placed[via["cut_layer"]]:
             for key in buckets(box):
                 self.vias[(net, via["cut_layer"])][key].append(entry)
+        # A via array's metal carries current along the rail between its cuts, and the solver
+        # gives it pieces of its own
+        for layer, boxes in placed.items():
+            if layer != via["cut_layer"]:
+                for box in boxes:
+                    self.add_wire(net, layer, box)
 
     def wires_at(self, net, layer, x, y):
         key = (math.floor(x / BUCKET), math.floor(y / BUCKET))
@@ -457,7 +463,7 @@ def check(paths, layout, layers, order):
     routing = [name for name in order if layers[name]["type"] == "ROUTING"]
     worst = {}
     failures = []
-    shared = defaultdict(int)
+    shared = {}
     for path in paths:
         net = Path(path).name.split(".")[0]
         with open(path, newline="") as table:
@@ -506,12 +512,15 @@ def check(paths, layout, layers, order):
                         failures.append(f"{net} {layer} via at ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f}) matches no via")
                         continue
                     entry = found[1]
-                    shared[(net, layer, entry["x"], entry["y"])] += 1
-                    # A cut layer's limit is a density over the cut area, looked up by the area of each cut
-                    allowed = sum(lookup(limit, area) * area for area in entry["cut_sizes"])
-                    per_cut = milliamps / sum(lookup(limit, area) for area in entry["cut_sizes"])
-                    detail = (f"{entry['cuts']} cuts, {entry['cut_area']:.4f} um2, "
-                              f"at ({entry['x']:.3f}, {entry['y']:.3f})")
+                    # The solver may split one via array into several parallel pieces, so a via is
+                    # judged by the sum of its pieces
+                    key = (net, layer, entry["x"], entry["y"])
+                    if key not in shared:
+                        shared[key] = {"milliamps": 0.0, "entry": entry, "pieces": 0}
+                    shared[key]["milliamps"] += milliamps
+                    shared[key]["pieces"] += 1
+                    worst.setdefault(layer, None)
+                    continue
                 ratio = milliamps / allowed
                 record = worst.get(layer)
                 if record is None or ratio > record["ratio"]:
@@ -519,14 +528,26 @@ def check(paths, layout, layers, order):
                                     "where": f"({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})", "detail": detail,
                                     "count": (record or {}).get("count", 0),
                                     "worst_per_cut": (record or {}).get("worst_per_cut")}
-                if per_cut is not None and (worst[layer]["worst_per_cut"] or 0.0) < per_cut:
-                    worst[layer]["worst_per_cut"] = per_cut
                 worst[layer]["count"] += 1
 
-    # A via that two pieces land on would have its cuts counted twice
-    for (net, layer, x, y), count in shared.items():
-        if count > 1:
-            failures.append(f"{net} {layer} via at ({x:.3f}, {y:.3f}) is matched by {count} pieces")
+    # Vias, each with the current of all its pieces. A cut layer's limit is a density over the cut
+    # area, looked up by the area of each cut.
+    for (net, layer, x, y), via in shared.items():
+        entry, milliamps = via["entry"], via["milliamps"]
+        limit = layers[layer]["limit"]
+        allowed = sum(lookup(limit, area) * area for area in entry["cut_sizes"])
+        per_cut = milliamps / sum(lookup(limit, area) for area in entry["cut_sizes"])
+        ratio = milliamps / allowed
+        record = worst.get(layer)
+        if record is None or ratio > record["ratio"]:
+            worst[layer] = {"ratio": ratio, "milliamps": milliamps, "allowed": allowed, "net": net,
+                            "where": f"({x:.3f}, {y:.3f})",
+                            "detail": f"{entry['cuts']} cuts, {entry['cut_area']:.4f} um2, {via['pieces']} pieces",
+                            "count": (record or {}).get("count", 0),
+                            "worst_per_cut": (record or {}).get("worst_per_cut")}
+        if (worst[layer]["worst_per_cut"] or 0.0) < per_cut:
+            worst[layer]["worst_per_cut"] = per_cut
+        worst[layer]["count"] += 1
     return worst, failures
 
 

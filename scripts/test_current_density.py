@@ -179,10 +179,12 @@ def test_via_with_no_via_fails(tmp_path):
     assert "matches no via" in output
 
 
-def test_two_pieces_on_one_via_fail(tmp_path):
-    code, output = run(tmp_path, dict(GOOD, twin="Metal1,10.0000,4.0000,Metal2,10.0000,4.0000,1.0e-6\n"))
+def test_two_pieces_on_one_via_add_up(tmp_path):
+    # Each piece alone is within the via's 0.0289 mA, and together they carry 1.25 times that
+    code, output = run(tmp_path, dict(GOOD, twin="Metal1,10.0000,4.0000,Metal2,10.0000,4.0000,1.0e-5\n"))
     assert code == 1
-    assert "is matched by 2 pieces" in output
+    assert "FAIL Via1 carries 1.25 times" in output
+    assert "2 pieces" in output
 
 
 def test_layer_without_limit_fails(tmp_path):
@@ -229,3 +231,19 @@ def test_ihp_cut_areas_are_read_from_the_technology_lef():
     assert rules["via4Array"]["cut_size"] == pytest.approx((0.19, 0.19))
     assert rules["viagen56"]["cut_size"] == pytest.approx((0.42, 0.42))
     assert rules["viagen67"]["cut_size"] == pytest.approx((0.9, 0.9))
+
+
+def test_piece_on_a_via_array_metal_passes(tmp_path):
+    # Four cuts reach past the 1 um strap, and the solver puts a Metal2 piece between cuts there
+    design = DEF.replace("+ ROWCOL 1 2", "+ ROWCOL 1 4")
+    pieces = dict(GOOD, array="Metal2,9.3000,4.0000,Metal2,9.4500,4.0000,1.0e-5\n")
+    code, output = run(tmp_path, pieces, design)
+    assert code == 0, output
+
+
+def test_piece_beside_a_via_array_fails(tmp_path):
+    design = DEF.replace("+ ROWCOL 1 2", "+ ROWCOL 1 4")
+    pieces = dict(GOOD, array="Metal2,9.0000,4.0000,Metal2,9.1500,4.0000,1.0e-5\n")
+    code, output = run(tmp_path, pieces, design)
+    assert code == 1
+    assert "lies on no shape" in output

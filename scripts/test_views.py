@@ -23,6 +23,12 @@ MACRO sg13g2_buf_4
       ANTENNAGATEAREA 0.3146 LAYER Metal1 ;
   END A
 END sg13g2_buf_4
+MACRO sg13g2_antennanp
+  PIN A
+    DIRECTION INPUT ;
+    ANTENNADIFFAREA 2.0154 LAYER Metal1 ;
+  END A
+END sg13g2_antennanp
 """
 
 CONNECTIONS = """port\tclk\tINPUT
@@ -115,6 +121,13 @@ def test_port_areas_sum_the_cell_pins_on_the_net(tmp_path):
     areas = port_antennas(CONNECTIONS, cell_antennas([tmp_path / "cells.lef"]))
     assert areas["clk"] == pytest.approx([0.6292, 0.0])
     assert areas["y"] == pytest.approx([0.1807, 0.7086])
+
+
+def test_antenna_diode_adds_diffusion_only(tmp_path):
+    (tmp_path / "cells.lef").write_text(CELLS)
+    connections = CONNECTIONS + "pin\tclk\tdiode\tsg13g2_antennanp\tA\n"
+    areas = port_antennas(connections, cell_antennas([tmp_path / "cells.lef"]))
+    assert areas["clk"] == pytest.approx([0.6292, 2.0154])
 
 
 def test_port_areas_need_every_cell_pin(tmp_path):

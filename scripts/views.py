@@ -93,7 +93,8 @@ def port_antennas(connections, cells):
             pin = cells.get((master, name))
             if pin is None:
                 raise ViewError(f"no LEF pin {master}/{name} for {instance} on port {port}")
-            if pin["direction"] == "INPUT" and pin["gate"] <= 0:
+            # An antenna diode's input has diffusion area and no gate
+            if pin["direction"] == "INPUT" and pin["gate"] <= 0 and pin["diff"] <= 0:
                 raise ViewError(f"{master}/{name} on port {port} has no gate area in its LEF")
             if pin["direction"] == "OUTPUT" and pin["diff"] <= 0:
                 raise ViewError(f"{master}/{name} on port {port} has no diffusion area in its LEF")
