@@ -101,9 +101,26 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (router)
      - port skew 0.525 ns; 3 electrical misses; not adopted
+   * - `11 <run11-balanced-tree.rst>`_
+     - tree balanced against the timer, 4.4 um TopMetal1 straps, commit 489b031
+     - GDS and a sign-off run, not recorded
+     - +0.139 / 0 after ECO (flow's view)
+     - +0.029 after ECO
+     - 0
+     - 0 (router)
+     - 42,076 cells; power 43.8% and 14.2%; port skew 0.096 ns; 4 slew misses
+   * - `12 <run12-signoff-pass.rst>`_
+     - run 11 with the routed repair of commit fe4168c
+     - GDS, full sign-off and own checks
+     - +0.312 / 0 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 42,079 cells, 55.65%; power 43.8% and 14.2%; port skew 0.165 ns; SIGNOFF PASS
 
 Pictures are in img/, drawn with ``make picture``.
 
 Run 4 supersedes run 2 as the placement of record. Runs 7, 8 and 10 were trial builds in
 folders of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
-clocks,slack,electrical``. Run 9 is the run of record: its figures are in ``signoff.csv``.
+clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder. Run 12 is the
+run of record: its figures are in ``signoff.csv``.

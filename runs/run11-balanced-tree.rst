@@ -1,6 +1,6 @@
-===================================================
+=============================================
 Run 11: clock tree balanced against the timer
-===================================================
+=============================================
 
 Run 9 missed one sign-off item, port skew at the slow corner (0.577 ns against 0.5 ns, the
 OUT registers of lane 4). Run 10 moved single gates and only moved the mean. Reading run 9's
