@@ -492,7 +492,10 @@ Hand-off views
        tree and loads.
    * - netlist and SPEF
      - the scan-inserted netlist (``6_final.v``) with the flow's extraction at each corner:
-       ``5_eco_slow.spef`` (max RC), ``5_eco.spef`` (typical) and ``5_eco_fast.spef`` (min RC)
+       ``5_eco_slow.spef`` (slow), ``5_eco.spef`` (typical) and ``5_eco_fast.spef`` (fast).
+       The kit's extraction rules are nominal only, so the slow and fast files are the typical
+       extraction with every capacitance scaled by 1.12 and 0.88, as sign-off scales its own,
+       and the resistance left nominal.
    * - SDC
      - the constraints of the ``func`` and ``shift`` modes
    * - power

@@ -117,10 +117,19 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - 42,079 cells, 55.65%; power 43.8% and 14.2%; port skew 0.165 ns; SIGNOFF PASS
+   * - `1.0 <release-1.0.rst>`_
+     - clean clone of ba4e78c, judged at 78c221a
+     - GDS, full sign-off, own checks, views, ``--release``
+     - +0.312 / 0 (sign-off)
+     - +0.029 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - the same layout as run 12; SIGNOFF PASS with the release bars
 
 Pictures are in img/, drawn with ``make picture``.
 
 Run 4 supersedes run 2 as the placement of record. Runs 7, 8 and 10 were trial builds in
 folders of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
 clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder. Run 12 is the
-run of record: its figures are in ``signoff.csv``.
+run of record: its figures are in ``signoff.csv``. The release run repeats it from a clean
+clone.

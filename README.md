@@ -21,11 +21,16 @@ give. The figures below come from run 12, whose flow is that of commit fe4168c, 
 `make signoff RECORD=1`; runs are recorded in [runs/](runs/README.rst). The design is flat, so
 flat timing is sign-off's own and no separate flat analysis exists.
 
-`make signoff` on run 12 ended **SIGNOFF PASS** with 29 checks passed and `signoff/pending`
-empty. Every project check passed, current density once its script had learned to read the
-new grid's via arrays (see run 12's record). Run 12 was built in the working build folder
-from run 11's routed design. The same commit's flow, from a clean clone with an empty build
-folder, is the release run below.
+The design is signed off. `make signoff` on run 12 ended **SIGNOFF PASS** with 29 checks
+passed and `signoff/pending` empty, and every project check passed, current density once its
+script had learned to read the new grid's via arrays (see run 12's record).
+
+**Release 1.0 is commit 78c221a.** Its build was made from a clean clone with an empty build
+folder (`make signoff RECORD=1`, SIGNOFF PASS), `make views` built and checked the hand-off
+views, and `signoff run signoff/ppr.toml --release` ended SIGNOFF PASS with 30 checks passed.
+The clean build repeats run 12 exactly (same DEF, netlist and layout, same sign-off figures),
+so the table below holds for the release. The release run is recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
