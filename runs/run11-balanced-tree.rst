@@ -97,6 +97,11 @@ unchanged inputs) with ``make final`` on 8 threads, at commit 489b031 for the fl
      - 1,193
      -
      -
+   * - clock network power, workload at typical (sign-off)
+     - 19.9 of 46.1 mW
+     - 21.5 of 47.6 mW (run 12, the same tree)
+     -
+     -
 
 The flow's own lines:
 
