@@ -25,8 +25,9 @@ The design is signed off. `make signoff` on run 12 ended **SIGNOFF PASS** with 2
 passed and `signoff/pending` empty, and every project check passed, current density once its
 script had learned to read the new grid's via arrays (see run 12's record).
 
-**Release 1.0 is commit 78c221a.** Its build was made from a clean clone with an empty build
-folder (`make signoff RECORD=1`, SIGNOFF PASS), `make views` built and checked the hand-off
+**Release 1.0 is commit 78c221a.** Its build was made from a clean clone of commit ba4e78c,
+whose RTL, constraints and flow are those of 78c221a, with an empty build folder (`make
+signoff RECORD=1`, SIGNOFF PASS), `make views` built and checked the hand-off
 views, and `signoff run signoff/ppr.toml --release` ended SIGNOFF PASS with 30 checks passed.
 The clean build repeats run 12 exactly (same DEF, netlist and layout, same sign-off figures),
 so the table below holds for the release. The release run is recorded in
