@@ -497,7 +497,8 @@ Hand-off views
        extraction with every capacitance scaled by 1.12 and 0.88, as sign-off scales its own,
        and the resistance left nominal.
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
+     - the constraints of the ``func`` and ``shift`` modes, as the timer reads them on the final
+       database at the slow corner (``write_sdc``)
    * - power
      - the activity and the power report of each of the three runs of ``make power`` (full,
        partial and idle)
@@ -540,10 +541,30 @@ The timing models hold the following arcs, the same at every corner.
 
 The models carry no OCV derate and no clock uncertainty, because ``write_timing_model`` leaves
 them out, so the chip must apply its own. The clock tree path arcs hold the insertion delay and
-count only where the chip propagates its clocks. The ``func`` and ``shift`` SDCs source
-``/opt/signoff/sdc.tcl`` from the sign-off installation for ``at_mean_arrival``, so they can
-be read only where that file is installed.
+count only where the chip propagates its clocks.
+
+The flow's SDCs place the port delays with ``at_mean_arrival``, which only the sign-off
+installation provides. The handed-off ``func`` and ``shift`` SDCs are therefore written by the
+timer instead. For each mode, OpenROAD reads the final database with the slow corner's
+libraries and extraction, marks the clock tree as built and reads the flow's SDC, which picks
+its reference registers from the latencies of the built tree. ``write_sdc`` then saves the
+constraints as read, so the files hold plain SDC commands only (times in ns and loads in pF),
+and the views step fails if a written file calls anything else. Every port delay keeps the
+number of its budget (``-max 3.3`` on ``adc_data``, for example) and names the clock pin of its
+reference register with ``-reference_pin``. In run 12 these registers are
+``lanes[3].lane.sel_peak_armed$_DFFE_PN0P_`` for ``clk`` and ``bridge.access_wdata[25]$_DFF_P_``
+for ``ahb_hclk``, in both modes.
+
+We write the files at the slow corner because the port budgets are set for setup there, and
+sign-off's slow session picks the same two registers. At the typical and fast corners the
+flow's SDC picks other registers near the mean, so slacks timed at those corners with the
+handed-off files differ from those of the flow's SDC by up to 3.6 ps (typical) and 3.8 ps
+(fast) in run 12.
 
 The check of the views compares pin names and directions across the LEF, the Liberty files,
 the netlist and the GDS labels, and compares the Liberty arcs with timing on the layout, which
-must agree within 5 ps.
+must agree within 5 ps. It also times each mode at the slow corner on the final database and
+its extraction twice, once with the flow's SDC and once with the handed-off one. The worst
+setup and hold slack through every port and the worst slack of every check (setup, hold,
+recovery, removal and output checks) on each clock must agree within 1 ps, which is well above
+the rounding of ``write_sdc`` to 0.1 ps.

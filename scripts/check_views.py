@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Check of the hand-off views: pins across LEF, Liberty, netlist and GDS, and the timing models
-against timing on the final layout."""
+"""Check of the hand-off views: pins across LEF, Liberty, netlist and GDS, the timing models
+against timing on the final layout, and the mode SDCs against the flow's own."""
 
 import argparse
 import os
@@ -13,10 +13,16 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from netlist import COMMENT, attributes, groups
-from views import CORNERS, DESIGN, POWER_CASES, corner_files, lef_statements, view_name
+from views import (CONSTRAINTS_CORNER, CORNERS, DESIGN, MODES, POWER_CASES, SESSIONS, corner_files,
+                   foreign_commands, lef_statements, mode_file, view_name)
 
 TIMING_TCL = Path(__file__).resolve().with_name("views_timing.tcl")
+CONSTRAINTS_TCL = Path(__file__).resolve().with_name("views_constraints.tcl")
+LOAD_TCL = Path(__file__).resolve().with_name("views_load.tcl")
 TOLERANCE_NS = 0.005
+# Both SDC sessions time the same layout at the same corner, so their slacks can differ only where
+# write_sdc rounds a value to four decimals (0.05 ps at most). 1 ps covers the few values on a path.
+SDC_TOLERANCE_NS = 0.001
 INPUTS = ("adc_data[0]", "adc_data[108]", "adc_data[215]", "ahb_haddr[0]")
 OUTPUTS = ("trig_data[0]", "trig_data[126]", "trig_data[251]", "ahb_hrdata[0]", "ahb_hrdata[31]")
 OBSTRUCTED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
@@ -27,6 +33,7 @@ TIMING_TYPES = {"setup_rising", "hold_rising", "setup_falling", "hold_falling", 
 TABLES = {"rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition"}
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 FIGURE = re.compile(r"^figure (\S+) (\S+) (setup|hold|output) (rise|fall) (-?[\d.]+)(?: load ([\d.e-]+))?$")
+SLACK = re.compile(r"^slack (port|clock) (\S+) (\w+) (-?[\d.]+(?:e[-+]?\d+)?|-?INF)$")
 
 
 class CheckError(Exception):
@@ -372,18 +379,79 @@ def compare(model, ports, figures):
     return rows, found
 
 
-def time_layout(corner, args, ports, folder):
-    environment = {**os.environ, "TECH_LEF": str(args.tech_lef), "LEFS": " ".join(map(str, args.lef)),
-                   "LIBERTY": " ".join(map(str, args.liberty[corner])), "ODB": str(args.odb),
-                   "SPEF": str(args.views / f"{view_name(corner)}.spef"), "SDC": str(args.sdc),
-                   "PORTS": " ".join(f"{name} {clock} {load:.6f}" for name, clock, load, _ in ports)}
-    log = folder / f"timing_{corner}.log"
+def session(script, environment, log, name):
     with open(log, "w") as output:
-        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(TIMING_TCL)],
-                                stdout=output, stderr=subprocess.STDOUT, env=environment, timeout=1800)
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
+                                stdout=output, stderr=subprocess.STDOUT, env={**os.environ, **environment},
+                                timeout=1800)
     if result.returncode != 0:
-        raise CheckError(f"the {corner} timing session stopped with exit code {result.returncode}, see {log}")
+        raise CheckError(f"the {name} session stopped with exit code {result.returncode}, see {log}")
     return log.read_text()
+
+
+def layout_inputs(args, corner):
+    return {"TECH_LEF": str(args.tech_lef), "LEFS": " ".join(map(str, args.lef)),
+            "LIBERTY": " ".join(map(str, args.liberty[corner])), "ODB": str(args.odb),
+            "SPEF": str(args.views / f"{view_name(corner)}.spef")}
+
+
+def time_layout(corner, args, ports, folder):
+    environment = {**layout_inputs(args, corner), "SDC": str(args.sdc),
+                   "PORTS": " ".join(f"{name} {clock} {load:.6f}" for name, clock, load, _ in ports)}
+    return session(TIMING_TCL, environment, folder / f"timing_{corner}.log", f"{corner} timing")
+
+
+# Mode SDCs
+# Each mode is timed twice at the corner its SDC was written at, on the final database with the
+# views' SPEF (views_constraints.tcl): once with the flow's SDC and once with the handed-off one.
+
+def time_constraints(mode, side, sdc, args, folder):
+    environment = {**layout_inputs(args, CONSTRAINTS_CORNER), "SDC": str(sdc)}
+    return session(CONSTRAINTS_TCL, environment, folder / f"sdc_{mode}_{side}.log", f"{mode} SDC ({side})")
+
+
+def read_slacks(text):
+    """Worst slacks of a constraints session by kind, name and check; each must be there once."""
+    slacks = {}
+    for line in text.splitlines():
+        if not line.startswith("slack"):
+            continue
+        match = SLACK.match(line.strip())
+        if match is None:
+            raise CheckError(f"unparsed slack line: {line.strip()}")
+        key = match.group(1, 2, 3)
+        if key in slacks:
+            raise CheckError(f"slack given twice: {line.strip()}")
+        slacks[key] = float(match.group(4))
+    for kind in ("port", "clock"):
+        if not any(key[0] == kind for key in slacks):
+            raise CheckError(f"no slack of a {kind}")
+    return slacks
+
+
+def compare_slacks(flow, handed_off):
+    """Rows of the worst slack by clock and by port bus, for each check, with the flow's SDC and
+    with the handed-off one, and the failures: the most apart figure of each row beyond the
+    tolerance."""
+    found = names_differ([" ".join(key) for key in flow], [" ".join(key) for key in handed_off],
+                         ("flow SDC", "handed-off SDC"))
+    groups = {}
+    for key in sorted(set(flow) & set(handed_off)):
+        kind, name, check = key
+        before, after = flow[key], handed_off[key]
+        group = re.sub(r"\[\d+\]$", "", name) if kind == "port" else name
+        groups.setdefault((kind, group, check), []).append(
+            (0.0 if before == after else abs(before - after), name, before, after))
+    rows = []
+    for (kind, group, check), values in groups.items():
+        rows.append((kind, group, check, len(values), min(value[2] for value in values),
+                     min(value[3] for value in values), max(value[0] for value in values)))
+        apart = [value for value in values if not value[0] <= SDC_TOLERANCE_NS]
+        if apart:
+            _, name, before, after = max(apart)
+            found.append(f"{kind} {name} {check}: flow SDC {before:.4f} ns, handed-off {after:.4f} ns"
+                         + (f" (the most apart of {len(apart)} {group} bits)" if len(apart) > 1 else ""))
+    return sorted(rows, key=lambda row: (row[0] != "clock", row[1], row[2])), found
 
 
 def tool_reads(tool, script, folder, name):
@@ -413,10 +481,12 @@ def required_files(views):
 def check(args, folder):
     found = []
     missing = [str(path) for path in required_files(args.views) if not path.is_file() or path.stat().st_size == 0]
-    missing += [str(path) for path in [args.odb, args.tech_lef, args.sdc, args.layer_map, TIMING_TCL, *args.lef,
+    missing += [str(path) for path in [args.odb, args.tech_lef, args.sdc, args.layer_map, TIMING_TCL, LOAD_TCL,
+                                       CONSTRAINTS_TCL, *args.lef, *args.mode_sdc.values(),
                                        *[file for files in args.liberty.values() for file in files]]
                 if not Path(path).is_file()]
     missing += [corner for corner in CORNERS if corner not in args.liberty]
+    missing += [f"the {mode} SDC" for mode in MODES if mode not in args.mode_sdc]
     if missing:
         raise CheckError(f"missing {', '.join(missing)}")
     for corner in CORNERS:
@@ -436,15 +506,29 @@ def check(args, folder):
           f"{sum(pin['use'] != 'SIGNAL' for pin in lef_pins.values())} supply pins in the LEF, "
           f"{len(ports)} netlist port bits, {len(labels)} GDS labels")
 
-    # Timing models against the layout
+    # Handed-off SDCs stand alone
+    standing, sdcs = [], {}
+    for mode in MODES:
+        handed_off = args.views / f"{DESIGN}_{mode}.sdc"
+        foreign = foreign_commands(handed_off.read_text())
+        if foreign:
+            found.append(f"{handed_off.name} does not stand alone: {', '.join(foreign[:6])}")
+            continue
+        standing.append(mode)
+        sdcs[(mode, "flow")] = args.mode_sdc[mode]
+        sdcs[(mode, "handed-off")] = handed_off
+
+    # Timing models against the layout, and the handed-off SDCs against the flow's
     references = {corner: reference_ports(model) for corner, model in models.items()}
-    with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+    with ThreadPoolExecutor(max_workers=SESSIONS) as pool:
         sessions = {corner: pool.submit(time_layout, corner, args, references[corner], folder) for corner in CORNERS}
+        constraints = {key: pool.submit(time_constraints, *key, sdc, args, folder) for key, sdc in sdcs.items()}
         readers = [pool.submit(tool_reads, "sta", f"read_liberty {args.views / name}\n", folder, name)
                    for name in [f"{view_name(corner)}.lib" for corner in CORNERS]]
         readers.append(pool.submit(tool_reads, "openroad", f"read_lef {args.tech_lef}\n"
                                    f"read_lef {args.views / f'{DESIGN}.lef'}\n", folder, f"{DESIGN}.lef"))
         logs = {corner: job.result() for corner, job in sessions.items()}
+        slacks = {key: read_slacks(job.result()) for key, job in constraints.items()}
         for job in readers:
             found += job.result()
     lines = [f"{'corner':<7} {'port':<15} {'clock':<9} {'figure':<7} {'edge':<5} {'load pF':>8} "
@@ -455,6 +539,15 @@ def check(args, folder):
         found += [f"{corner}: {failure}" for failure in failures]
         lines += [f"{corner:<7} {name:<15} {clock:<9} {kind:<7} {edge:<5} {load:8.4f} {value:9.4f} {layout:9.4f} "
                   f"{1000 * (value - layout):8.1f}" for name, clock, kind, edge, load, value, layout in rows]
+
+    lines += ["", f"Worst slack at the {CONSTRAINTS_CORNER} corner with the flow's and the handed-off SDC",
+              f"{'mode':<6} {'figure':<6} {'name':<14} {'check':<13} {'count':>5} {'flow ns':>9} "
+              f"{'handed-off ns':>13} {'most apart ps':>13}"]
+    for mode in standing:
+        rows, failures = compare_slacks(slacks[(mode, "flow")], slacks[(mode, "handed-off")])
+        found += [f"{mode} SDC: {failure}" for failure in failures]
+        lines += [f"{mode:<6} {kind:<6} {name:<14} {check:<13} {count:5} {before:9.4f} {after:13.4f} "
+                  f"{1000 * apart:13.1f}" for kind, name, check, count, before, after, apart in rows]
     return found, lines
 
 
@@ -467,9 +560,12 @@ def main():
     parser.add_argument("--liberty", type=corner_files, action="append", required=True,
                         help="CORNER='FILES': the Liberty files of one corner")
     parser.add_argument("--sdc", type=Path, required=True, help="constraints the models were written with")
+    parser.add_argument("--mode-sdc", type=mode_file, action="append", required=True,
+                        help="MODE=FILE: the flow's SDC of a mode, against which its handed-off SDC is timed")
     parser.add_argument("--layer-map", type=Path, required=True, help="the platform's GDS layer map")
     args = parser.parse_args()
     args.liberty = dict(args.liberty)
+    args.mode_sdc = dict(args.mode_sdc)
     for name in ("views", "odb", "tech_lef", "sdc", "layer_map"):
         setattr(args, name, getattr(args, name).resolve())
     args.lef = [path.resolve() for path in args.lef]
@@ -486,10 +582,12 @@ def main():
     (folder / "report.txt").write_text(report + "\n")
     print(report)
     print(f"models against the layout within {1000 * TOLERANCE_NS:.0f} ps, with no derate or uncertainty on "
-          f"either side; {time.monotonic() - started:.0f} s")
+          f"either side; handed-off SDCs against the flow's within {1000 * SDC_TOLERANCE_NS:.0f} ps at every port "
+          f"and clock; {time.monotonic() - started:.0f} s")
     if found:
         sys.exit(1)
-    print("PASS views agree on pins, and the models on the layout's port timing")
+    print("PASS views agree on pins, the models on the layout's port timing, and the handed-off SDCs on the "
+          "flow's slacks")
 
 
 if __name__ == "__main__":

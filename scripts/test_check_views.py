@@ -7,8 +7,8 @@ from pathlib import Path
 import pytest
 
 import check_views
-from check_views import (CheckError, check_abstract, check_pins, compare, read_figures, read_labels, read_layer_map,
-                         read_lef, read_model, read_ports, reference_ports)
+from check_views import (CheckError, check_abstract, check_pins, compare, compare_slacks, read_figures, read_labels,
+                         read_layer_map, read_lef, read_model, read_ports, read_slacks, reference_ports)
 
 SCRIPT = Path(__file__).with_name("check_views.py")
 
@@ -231,6 +231,28 @@ figure trig_data[0] clk output rise 3.92410 load 0.018100
 figure trig_data[0] clk output fall 3.91170 load 0.018100
 """
 
+# What a constraints session prints with the flow's functional SDC, a few ports and checks of it
+SLACKS = """[INFO ODB-0227] LEF file read
+[WARNING STA-1010] No common period was found between clocks clk and hclk.
+slack port adc_data[0] setup 3.180012
+slack port adc_data[0] hold 0.503911
+slack port adc_data[1] setup 3.201554
+slack port adc_data[1] hold 0.512300
+slack port scan_in[0] setup INF
+slack port scan_in[0] hold 0.614656
+slack port trig_data[0] setup 3.114457
+slack port trig_data[0] hold 0.363461
+slack clock clk setup 0.312475
+slack clock clk hold 0.120604
+slack clock clk output_setup 3.114457
+slack clock hclk recovery 8.674606
+slack clock unclocked setup 8.134931
+"""
+
+
+def slack_faults(handed_off, flow=SLACKS):
+    return compare_slacks(read_slacks(flow), read_slacks(handed_off))[1]
+
 
 def write_gds(path, labels):
     import klayout.db as db
@@ -356,14 +378,60 @@ def test_missing_or_unparsed_figures_fail():
         read_figures(FIGURES + "figure adc_data[0] clk hold fall 1.64029\n", ports)
 
 
+def test_handed_off_sdc_with_the_same_slacks_passes():
+    rows, faults = compare_slacks(read_slacks(SLACKS), read_slacks(SLACKS))
+    assert faults == []
+    assert ("port", "adc_data", "setup", 2, 3.180012, 3.180012, 0.0) in rows
+    assert ("port", "scan_in", "setup", 1, float("inf"), float("inf"), 0.0) in rows
+    assert rows[0][:3] == ("clock", "clk", "hold")
+    within = SLACKS.replace("adc_data[1] setup 3.201554", "adc_data[1] setup 3.202354")
+    assert slack_faults(within) == []
+    beyond = SLACKS.replace("adc_data[1] setup 3.201554", "adc_data[1] setup 3.203054")
+    assert len(slack_faults(beyond)) == 1
+
+
+def test_changed_port_delay_fails():
+    # adc_data[1] with a max input delay of 3.35 ns instead of 3.3
+    later = SLACKS.replace("adc_data[1] setup 3.201554", "adc_data[1] setup 3.151554")
+    assert slack_faults(later) == ["port adc_data[1] setup: flow SDC 3.2016 ns, handed-off 3.1516 ns"]
+    # scan_in[0] with its false path lost
+    timed = SLACKS.replace("scan_in[0] setup INF", "scan_in[0] setup 28.150600")
+    assert slack_faults(timed) == ["port scan_in[0] setup: flow SDC inf ns, handed-off 28.1506 ns"]
+
+
+def test_changed_clock_uncertainty_fails():
+    # Setup uncertainty of clk at 0.26 ns instead of 0.25, which every setup check on clk sees
+    tighter = SLACKS
+    for figure in ("adc_data[0] setup 3.180012", "adc_data[1] setup 3.201554", "clk setup 0.312475"):
+        name, check, value = figure.split()
+        tighter = tighter.replace(figure, f"{name} {check} {float(value) - 0.01:.6f}")
+    clock, port = slack_faults(tighter)
+    assert clock == "clock clk setup: flow SDC 0.3125 ns, handed-off 0.3025 ns"
+    assert port.startswith("port adc_data[") and port.endswith("(the most apart of 2 adc_data bits)")
+
+
+def test_missing_or_unparsed_slacks_fail():
+    assert slack_faults(SLACKS.replace("slack clock unclocked setup 8.134931\n", "")) == [
+        "flow SDC only: clock unclocked setup"]
+    with pytest.raises(CheckError, match="unparsed slack line"):
+        read_slacks(SLACKS.replace("hold 0.503911", "hold nan"))
+    with pytest.raises(CheckError, match="given twice"):
+        read_slacks(SLACKS + "slack port adc_data[0] hold 0.503911\n")
+    with pytest.raises(CheckError, match="no slack of a clock"):
+        read_slacks("\n".join(line for line in SLACKS.splitlines() if "slack clock" not in line))
+
+
 def test_missing_view_fails(tmp_path):
     views = tmp_path / "views"
     views.mkdir()
     (views / "ppr.lef").write_text(LEF)
     result = subprocess.run([sys.executable, SCRIPT, views, "--odb", tmp_path / "6_final.odb", "--tech-lef",
                              tmp_path / "tech.lef", "--lef", tmp_path / "cells.lef", "--liberty",
-                             f"slow={tmp_path / 'slow.lib'}", "--sdc", tmp_path / "views.sdc", "--layer-map",
-                             tmp_path / "map"], capture_output=True, text=True)
+                             f"slow={tmp_path / 'slow.lib'}", "--sdc", tmp_path / "views.sdc", "--mode-sdc",
+                             f"func={tmp_path / 'func.sdc'}", "--layer-map", tmp_path / "map"],
+                            capture_output=True, text=True)
     assert result.returncode != 0
     assert "FAIL missing" in result.stderr
     assert "ppr.gds" in result.stderr and "ppr_slow_1p08V_125C.lib" in result.stderr
+    assert "ppr_func.sdc" in result.stderr and str(tmp_path / "func.sdc") in result.stderr
+    assert "the shift SDC" in result.stderr

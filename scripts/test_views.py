@@ -3,7 +3,8 @@
 import pytest
 
 from check_views import check_abstract, read_lef, read_model
-from views import ViewError, bit_ranges, cell_antennas, finish_abstract, finish_model, layer_spacing, port_antennas
+from views import (ViewError, bit_ranges, cell_antennas, finish_abstract, finish_model, foreign_commands, layer_spacing,
+                   port_antennas, standalone)
 
 CELLS = """MACRO sg13g2_buf_1
   PIN A
@@ -185,3 +186,48 @@ def test_supply_pins_become_pg_pins():
 def test_bits_join_into_ranges():
     names = [f"a[{bit}]" for bit in (0, 1, 2, 5)] + ["clk", "b[7]"]
     assert bit_ranges(names) == ["a[2:0]", "a[5]", "b[7]", "clk"]
+
+
+# As write_sdc writes it: register names with $ and brackets in braces, lists split over lines
+WRITTEN_SDC = """###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design ppr
+create_clock -name clk -period 8.3166 [get_ports {clk}]
+set_clock_uncertainty -setup 0.2500 clk
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lanes[3].lane.sel_peak_armed$_DFFE_PN0P_/CLK}] [get_ports {adc_data[0]}]
+set_max_delay -ignore_clock_latency\\
+    -from [get_ports {rst_n}] 8.3166
+set_false_path -setup\\
+    -from [list [get_ports {scan_in[0]}]\\
+           [get_ports {scan_in[1]}]]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin {X} -input_transition_rise 0.0000 [get_ports {scan_in[0]}]
+set_case_analysis 0 [get_ports {scan_en}]
+set_timing_derate -early 0.9500
+"""
+
+
+def test_written_sdc_stands_alone():
+    assert foreign_commands(WRITTEN_SDC) == []
+    assert foreign_commands("set sdc_version 2.1\n" + WRITTEN_SDC) == []
+    assert standalone(WRITTEN_SDC, "ppr_func.sdc") == WRITTEN_SDC
+
+
+def test_sdc_that_sources_a_file_stops_the_views():
+    sourced = WRITTEN_SDC.replace("current_design ppr\n", "current_design ppr\nsource /opt/signoff/sdc.tcl\n")
+    assert foreign_commands(sourced) == ["line 5: source"]
+    with pytest.raises(ViewError, match="ppr_func.sdc does not stand alone: line 5: source"):
+        standalone(sourced, "ppr_func.sdc")
+
+
+@pytest.mark.parametrize("line, found", [
+    ("set compute [at_mean_arrival clk]", ["line 1: set", "line 1: at_mean_arrival"]),
+    ("set_input_delay {*}$compute -max 3.3 [get_ports {adc_strobe}]", ["line 1: $compute"]),
+    ("set_load 0.01 [all_outputs]; puts done", ["line 1: puts"]),
+    ("if {1} {\n  set_propagated_clock [all_clocks]\n}", ["line 1: if"]),
+    ("set_input_delay 1 -clock clk [get_ports [mean_clock_arrival clk]]", ["line 1: mean_clock_arrival"]),
+    ("set_load 0.01 [get_ports {trig_data[0]}", ["line 1: unbalanced braces or brackets"]),
+])
+def test_tcl_beyond_sdc_is_found(line, found):
+    assert foreign_commands(line) == found

@@ -17,6 +17,8 @@ DESIGN = "ppr"
 SCRIPTS = Path(__file__).resolve().parent
 ABSTRACT_TCL = SCRIPTS / "views_abstract.tcl"
 MODEL_TCL = SCRIPTS / "views_model.tcl"
+CONSTRAINTS_TCL = SCRIPTS / "views_constraints.tcl"
+LOAD_TCL = SCRIPTS / "views_load.tcl"
 
 # Corner, the kit's name for it, and the flow's extraction at that corner
 CORNERS = {
@@ -25,6 +27,12 @@ CORNERS = {
     "fast": ("fast_1p32V_m40C", "5_eco_fast.spef"),
 }
 MODES = ("func", "shift")
+SESSIONS = 4
+
+# The mode SDCs are written at the slow corner, where the port budgets meet setup. at_mean_arrival
+# names for each clock the register nearest the mean latency at the corner loaded, so this gives
+# the registers that sign-off's slow session names too.
+CONSTRAINTS_CORNER = "slow"
 POWER_CASES = {"full": "workload", "partial": "partial", "idle": "idle"}
 
 # The integrating design may route over the block only on TopMetal2, between the supply straps
@@ -35,6 +43,84 @@ ANTENNA_MODEL = "OXIDE1"
 
 class ViewError(Exception):
     pass
+
+
+# SDC
+
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "current_instance",
+    "get_cells", "get_clocks", "get_lib_cells", "get_lib_pins", "get_libs", "get_nets", "get_pins", "get_ports",
+    "list", "set_hierarchy_separator", "set_units",
+    "create_clock", "create_generated_clock", "group_path", "set_clock_gating_check", "set_clock_groups",
+    "set_clock_latency", "set_clock_sense", "set_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_false_path", "set_ideal_latency", "set_ideal_network",
+    "set_ideal_transition", "set_input_delay", "set_max_delay", "set_max_time_borrow", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_case_analysis", "set_drive", "set_driving_cell", "set_fanout_load", "set_input_transition", "set_load",
+    "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_area", "set_max_capacitance", "set_max_fanout",
+    "set_max_transition", "set_min_capacitance", "set_operating_conditions", "set_port_fanout_number",
+    "set_resistance", "set_timing_derate", "set_voltage", "set_wire_load_min_block_size", "set_wire_load_mode",
+    "set_wire_load_model", "set_wire_load_selection_group",
+}
+SDC_WORD = re.compile(r'\$?[^\s;\[\]{}"$\\]*')
+
+
+def sdc_commands(text):
+    """Command words of an SDC with their lines: the first word of each command, bracketed ones
+    included, and each variable read. Text in braces stays as it is, as in Tcl."""
+    words, braces, brackets, line, head, index = [], 0, 0, 1, True, 0
+    while index < len(text):
+        char = text[index]
+        line += char == "\n"
+        if char == "\\":
+            line += text[index + 1:index + 2] == "\n"
+            index += 1
+        elif braces:
+            braces += {"{": 1, "}": -1}.get(char, 0)
+        elif char in "\n;":
+            head = True
+        elif char == "[":
+            brackets += 1
+            head = True
+        elif char == "]":
+            brackets -= 1
+        elif char == "{":
+            braces = 1
+            head = False
+        elif char == "#" and head:
+            index = text.find("\n", index)
+            if index < 0:
+                break
+            continue
+        elif char == "$" or (head and not char.isspace()):
+            word = SDC_WORD.match(text, index).group(0)
+            end = text.find("\n", index)
+            words.append((line, word, text[index:end if end >= 0 else len(text)]))
+            head = False
+            index += max(len(word), 1)
+            continue
+        index += 1
+    if braces or brackets:
+        words.append((line, "unbalanced braces or brackets", ""))
+    return words
+
+
+def foreign_commands(text):
+    """Lines of an SDC that read a variable or call anything but an SDC command."""
+    found = []
+    for line, word, rest in sdc_commands(text):
+        if word == "set" and re.fullmatch(r"set\s+sdc_version\s+[\d.]+\s*", rest):
+            continue
+        if word not in SDC_COMMANDS:
+            found.append(f"line {line}: {word}")
+    return found
+
+
+def standalone(text, name):
+    foreign = foreign_commands(text)
+    if foreign:
+        raise ViewError(f"{name} does not stand alone: {', '.join(foreign[:6])}")
+    return text
 
 
 def run(command, log, environment):
@@ -341,7 +427,8 @@ def arc_report(models, inputs):
 
 def check_inputs(args, libraries, spefs):
     files = [args.results / "6_final.gds", args.results / "6_final.odb", args.results / "6_final.v",
-             args.tech_lef, args.model_sdc, ABSTRACT_TCL, MODEL_TCL, *args.lef, *spefs.values(),
+             args.tech_lef, args.model_sdc, ABSTRACT_TCL, MODEL_TCL, CONSTRAINTS_TCL, LOAD_TCL, *args.lef,
+             *spefs.values(),
              *args.sdc.values(), *[path for paths in libraries.values() for path in paths]]
     files += [args.power / "summary.txt"]
     files += [args.power / case / name for case, run_name in POWER_CASES.items()
@@ -373,14 +460,18 @@ def write_views(args):
     common = {"TECH_LEF": str(args.tech_lef), "LEFS": " ".join(map(str, args.lef)),
               "ODB": str(args.results / "6_final.odb")}
 
-    # Timing models and the raw abstract, each in a session of its own
+    # Timing models, mode SDCs and the raw abstract, each in a session of its own
     sessions = {"abstract": (ABSTRACT_TCL, {**common, "ABSTRACT": str(logs / "abstract.lef"),
                                             "CONNECTIONS": str(logs / "connections.tsv")})}
     for corner in CORNERS:
         sessions[corner] = (MODEL_TCL, {**common, "LIBERTY": " ".join(map(str, libraries[corner])),
                                         "SPEF": str(spefs[corner]), "SDC": str(args.model_sdc),
                                         "LIBRARY": view_name(corner), "MODEL": str(logs / f"{corner}.lib")})
-    with ThreadPoolExecutor(max_workers=len(sessions)) as pool:
+    for mode, source in args.sdc.items():
+        sessions[mode] = (CONSTRAINTS_TCL, {**common, "LIBERTY": " ".join(map(str, libraries[CONSTRAINTS_CORNER])),
+                                            "SPEF": str(spefs[CONSTRAINTS_CORNER]), "SDC": str(source),
+                                            "WRITTEN": str(logs / f"{mode}.sdc")})
+    with ThreadPoolExecutor(max_workers=SESSIONS) as pool:
         jobs = [pool.submit(run, ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
                             logs / f"{name}.log", environment) for name, (script, environment) in sessions.items()]
         for job in jobs:
@@ -401,10 +492,14 @@ def write_views(args):
     inputs = {corner: [*libraries[corner], spefs[corner]] for corner in CORNERS}
     (args.out / "models.txt").write_text(arc_report(models, inputs))
 
-    # Layout, netlist, parasitics, constraints and power as they stand
+    # SDC
+    for mode in args.sdc:
+        name = f"{DESIGN}_{mode}.sdc"
+        (args.out / name).write_text(standalone((logs / f"{mode}.sdc").read_text(), name))
+
+    # Layout, netlist, parasitics and power as they stand
     copies = {args.results / "6_final.gds": f"{DESIGN}.gds", args.results / "6_final.v": f"{DESIGN}.v"}
     copies.update({spefs[corner]: f"{view_name(corner)}.spef" for corner in CORNERS})
-    copies.update({path: f"{DESIGN}_{mode}.sdc" for mode, path in args.sdc.items()})
     copies[args.power / "summary.txt"] = "power/summary.txt"
     for case, run_name in POWER_CASES.items():
         copies[args.power / case / f"{run_name}.vcd"] = f"power/{case}/{run_name}.vcd"
@@ -415,6 +510,8 @@ def write_views(args):
 
     contents = [f"{DESIGN}.lef  abstract written by write_abstract_lef, with antenna areas and obstructions added",
                 f"{DESIGN}_*.lib  timing models at each corner, see models.txt",
+                *[f"{DESIGN}_{mode}.sdc  {source} as write_sdc gives it on the final database at the "
+                  f"{CONSTRAINTS_CORNER} corner" for mode, source in args.sdc.items()],
                 "check/  report and logs of scripts/check_views.py"]
     contents += [f"{name}  copy of {source}" for source, name in copies.items()]
     (args.out / "contents.txt").write_text("\n".join(contents) + "\n")

@@ -1,12 +1,5 @@
 # Timing model of the final layout at one corner, in a session that loads only that corner
-read_lef $::env(TECH_LEF)
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach library $::env(LIBERTY) {
-  read_liberty $library
-}
-read_db $::env(ODB)
+source [file join [file dirname [info script]] views_load.tcl]
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1

@@ -1,12 +1,5 @@
 # Port figures of the final layout at one corner, for the check of the timing models
-read_lef $::env(TECH_LEF)
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach library $::env(LIBERTY) {
-  read_liberty $library
-}
-read_db $::env(ODB)
+source [file join [file dirname [info script]] views_load.tcl]
 
 # The SDC is read while the clocks are still ideal, so its port delays carry no reference pin
 # and can be replaced below. The models hold no OCV derate and no clock uncertainty, which the
