@@ -1,6 +1,9 @@
 # Piapiac-PPR build: OpenROAD-flow-scripts on IHP SG13G2, one target per stage
 
 FLOW_HOME ?= /opt/orfs/flow
+# Clock tree plan of the tree stage, full or lean (flow/cts.mk)
+CLOCK_TREE ?= full
+export CLOCK_TREE
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
 
@@ -18,7 +21,7 @@ RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
 .PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report clock-report scan-shift \
-  gate-coverage cell-kinds formal power current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
+  gate-coverage cell-kinds formal power power-estimate current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
   clean-flow picture FORCE
 all: final
 
@@ -28,7 +31,7 @@ STAMPS = $(WORK)/inputs
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $(2) | sha1sum > $$@.new
+	@{ cat $(2);$(if $(3), echo '$(3)';) } | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -37,14 +40,15 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/rows.tcl
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl flow/connect_supplies.tcl
 CHECK_INPUTS = flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
-CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/clock_balance.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl flow/sram_antenna.tcl
+CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/clock_common.tcl flow/clock_balance.tcl flow/clock_fanout.tcl \
+  flow/clock_leaves.tcl flow/clock_sizing.tcl flow/clock_enables.tcl flow/sram_antenna.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
 ECO_INPUTS = flow/eco.mk flow/extract.tcl flow/spef_corners.py flow/eco.tcl
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,check,$(CHECK_INPUTS)))
-$(eval $(call content_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),CLOCK_TREE=$(CLOCK_TREE)))
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call content_stamp,eco,$(ECO_INPUTS)))
 
@@ -145,10 +149,13 @@ timing-report:
 	grep -E '^(worst slack|tns)' $(WORK)/timing_report.log
 
 # Clock arrival by group of registers at the slow and fast corners, on the final database
-# with the routed extraction, against the mean arrival that the port budgets count from
+# with the routed extraction, against the mean arrival that the port budgets count from.
+# CLOCK_DB=4_cts.odb CLOCK_SPEF= reads the tree stage with placement parasitics instead.
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_SPEF ?= $(RESULTS)/5_eco_%.spef
 clock-report:
 	for corner in slow fast; do \
-	  CORNER=$$corner ODB=$(FINAL_DB) SPEF=$(RESULTS)/5_eco_$$corner.spef SDC=flow/ppr_func.sdc \
+	  CORNER=$$corner ODB=$(CLOCK_DB) SPEF=$(subst %,$$corner,$(CLOCK_SPEF)) SDC=flow/ppr_func.sdc \
 	    PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) openroad -no_init -exit flow/clock_report.tcl \
 	    > $(WORK)/clock_report_$$corner.log 2>&1 || { tail -5 $(WORK)/clock_report_$$corner.log; exit 1; }; \
 	  grep -E '^(corner|clock [a-z]+:|hold)' $(WORK)/clock_report_$$corner.log; \
@@ -167,17 +174,22 @@ gate-coverage:
 cell-kinds:
 	python3 scripts/cell_kinds.py $(REPORT_DB)
 
-# Proof that the surviving mutant, the MAC slot code without its reset, changes no lane output
-# under legal resets, then the same miter on two registers whose reset the outputs show, which
-# must fail on the lane outputs. SymbiYosys exits with 2 on a failed assertion.
+# Proofs that the surviving mutants change no lane output under legal resets: the MAC slot code
+# without its reset, and the FIR's channel 1 history without its reset, whose proof also holds
+# the lane controls to the strobe and lane-state rules. Then the controls, each named with its
+# file and the assertion it must fail: registers whose lost reset the outputs show, and the
+# history mutant without the starting-take rule. SymbiYosys exits with 2 on a failed assertion.
 FORMAL_WORK = $(CURDIR)/build/formal
 formal:
 	mkdir -p $(FORMAL_WORK)
 	cd formal && sby -f -d $(FORMAL_WORK)/survivor reset_mutant.sby survivor
-	for control in control_hold control_code; do \
-	  (cd formal && sby -f -d $(FORMAL_WORK)/$$control reset_mutant.sby $$control); \
-	  test $$? -eq 2 && grep -q 'failed assertion lane_miter.lane_outputs' $(FORMAL_WORK)/$$control/logfile.txt \
-	    || { echo "FAIL $$control did not fail on the lane outputs"; exit 1; }; \
+	cd formal && sby -f -d $(FORMAL_WORK)/history history_mutant.sby history
+	for control in reset_mutant:control_hold:lane_outputs reset_mutant:control_code:lane_outputs \
+	  history_mutant:control_history_hold:lane_outputs history_mutant:control_history_start:mutated_register; do \
+	  set -- $$(echo $$control | tr : ' '); \
+	  (cd formal && sby -f -d $(FORMAL_WORK)/$$2 $$1.sby $$2); \
+	  test $$? -eq 2 && grep -q "failed assertion lane_miter.$$3 " $(FORMAL_WORK)/$$2/logfile.txt \
+	    || { echo "FAIL $$2 did not fail on lane_miter.$$3"; exit 1; }; \
 	done
 
 # Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
@@ -203,6 +215,17 @@ signoff: final
 power:
 	python3 scripts/power.py --odb $(FINAL_DB) --netlist $(RESULTS)/6_final.v \
 	  --spef slow=$(RESULTS)/5_eco_slow.spef --spef typ=$(RESULTS)/5_eco.spef --work $(CURDIR)/build/power
+
+# Quick power figures of an unrouted database (ESTIMATE_DB, the tree stage's by default), with
+# parasitics estimated from the placement: for judging a clock tree before routing it
+ESTIMATE_DB ?= $(RESULTS)/4_cts.odb
+ESTIMATE_WORK ?= $(CURDIR)/build/power-estimate
+power-estimate:
+	mkdir -p $(ESTIMATE_WORK)
+	DB=$(ESTIMATE_DB) NETLIST=$(ESTIMATE_WORK)/netlist.v openroad -no_init -exit flow/write_netlist.tcl \
+	  > $(ESTIMATE_WORK)/netlist.log 2>&1 || { tail -5 $(ESTIMATE_WORK)/netlist.log; exit 1; }
+	python3 scripts/power.py --odb $(ESTIMATE_DB) --netlist $(ESTIMATE_WORK)/netlist.v --spef placement \
+	  --work $(ESTIMATE_WORK)
 
 # Current density of the supply nets against the technology LEF, from sign-off's IR results
 current-density:
@@ -242,7 +265,8 @@ integration-figures:
 	  --limits signoff/ppr.limits.toml --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
 
 # Hand-off views of the final layout in build/views, then their check: pins across the views,
-# and the timing models against timing on the layout. SPEF and power come from the flow and from
+# the timing models against timing on the layout, and timing with the handed-off SDCs against
+# timing with the flow's. SPEF and power come from the flow and from
 # `make power`, not from sign-off.
 VIEWS = $(CURDIR)/build/views
 VIEW_POWER = $(CURDIR)/build/power
@@ -256,7 +280,7 @@ views:
 	python3 scripts/views.py --results $(RESULTS) --out $(VIEWS) --power $(VIEW_POWER) $(VIEW_INPUTS) \
 	  --sdc func=flow/ppr_func.sdc --sdc shift=flow/ppr_shift.sdc --model-sdc flow/ppr_views.sdc
 	python3 scripts/check_views.py $(VIEWS) --odb $(FINAL_DB) $(VIEW_INPUTS) --sdc flow/ppr_views.sdc \
-	  --layer-map $(PLATFORM)/sg13g2.map
+	  --mode-sdc func=flow/ppr_func.sdc --mode-sdc shift=flow/ppr_shift.sdc --layer-map $(PLATFORM)/sg13g2.map
 
 # Landing checks: tests, the early sign-off groups, and the flow through placement
 ci:

@@ -127,3 +127,79 @@ Further cases were found by reading the plan and the requirements after the revi
      - ``make power`` on run 9: full load 36.91 mW, partial 15.48 mW (41.9%) and idle
        4.33 mW (11.7%) at the slow corner, and 44.78, 18.81 and 5.33 mW at the typical
        corner
+
+The lean clock tree of release 1.1 was reviewed before it was routed, by a reviewer who had no
+part in its plan. The reviewer worked each case below through the tree stage of the first lean
+build (placement parasitics) and the Liberty tables.
+
+.. list-table:: Lean clock tree review
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the balancing delay below the gates, a gate's clock pin runs up to 2 ns ahead of
+       its registers. Before repair 37 enables missed setup, worst -1.96 ns at lane 2's IN
+       gate, whose enable comes from ``adc_strobe`` (3.3 ns input delay from the mean
+       arrival). After repair 38 of 235 enables kept less than 0.4 ns, against 3 in release
+       1.0's tree. The plan said the enables had several ns to spare.
+     - high
+     - After setup repair, the delay cells next to a gate move ahead of it until its enable
+       keeps 0.4 ns of setup at the slow corner (``flow/clock_enables.tcl``). The cells moved
+       run in every cycle and are counted in the power figures.
+     - run 13: FLW-0782 and sign-off's slack at the slow corner
+   * - T2
+     - The buffers were sized before the tree builder's delay buffers came out. A trunk
+       buffer sized ``sg13g2_buf_4`` for a delay buffer 33 um away then drove five loads up to
+       721 um away, 0.35 ns of slew at the slow corner at lane 3's SRAM gate. 21 clock nets
+       were over the 0.15 ns limit.
+     - high
+     - The tree builder's delay buffers and dummy loads come out before sizing, and sizing
+       repeats until no buffer changes. Nets over the limit are named by a warning.
+     - run 13: FLW-0774 and FLW-0776
+   * - T3
+     - 17 registers in lanes 0 and 1 read 0.19 to 0.20 ns of clock-pin slew at the typical
+       corner at the tree stage, on leaves whose registers lie 711 to 777 um apart, against
+       the plan's clusters within 50 um and the 150 ps limit.
+     - medium
+     - The plan gives the leaves as the tree builder's clusters, most within 50 um. Routed,
+       the same leaves read 0.098 ns in release 1.0, and sign-off measures the routed pins.
+     - run 13: sign-off's clock-pin slew at the typical corner
+   * - T4
+     - The specification called the lean tree the default while the flow's default was
+       still release 1.0's tree.
+     - low
+     - The default follows the signed-off tree.
+     - the flow's settings in run 13's record
+   * - T5
+     - The release's power goals were checked by ``make power`` but not given in the
+       specification, and the plan's claim that the balancing change removes almost all of the
+       always-running tree overstated it: the trunk and ungated leaves are still 54% of the
+       clock network's idle power.
+     - medium
+     - The Power section gives the goals, sign-off holds the 15 mW clock-network goal, and the
+       Clock tree section gives the idle breakdown.
+     - ``make power`` and sign-off's goal on run 13
+   * - T6
+     - The plan gave no hold cost. The tree stage took 1,069 hold buffers against 872 with
+       release 1.0's tree, mostly on scan paths between branches with their own delay chains.
+     - low
+     - The plan states the cost.
+     - run 13: hold buffers in its record
+   * - T7
+     - The tree builder's 231 dummy loads stayed, 22 of them on the trunk, which runs in
+       every cycle, among them ``sg13g2_inv_8`` cells of 22.5 fF.
+     - medium
+     - They come out with the delay buffers (T2).
+     - run 13: FLW-0792
+   * - T8
+     - The plan said that the SRAM's early clock shrinks its address and data hold windows.
+       It adds hold margin and costs setup (``A_DIN`` hold +0.22 ns at slow, address setup
+       +6.2 ns).
+     - low
+     - Reworded.
+     - sign-off's hold at the fast corner on run 13

@@ -5,7 +5,9 @@
 # level from the innermost clock gates up to the ports. A branch (a head) is a clock gate, a
 # subtree that holds only registers, or a register hanging on a net that also feeds gates.
 # Delay that all heads below a tree buffer need goes once ahead of that buffer, the rest ahead
-# of each head. The SRAM clock gates are then set SRAM_CLOCK_EARLY ns ahead of the registers
+# of each head. With CLOCK_TREE = lean, a clock gate's delay goes below it instead, between
+# the gate and its loads, where it stops with the gate, and no shared delay goes ahead of a
+# tree buffer that feeds a gate. The SRAM clock gates are then set SRAM_CLOCK_EARLY ns ahead of the registers
 # that capture the SRAM's data. Arrivals are taken without the SDC's derates, as sign-off
 # measures clock skew.
 
@@ -17,26 +19,11 @@ set ::tolerance 0.035
 set ::early $::env(SRAM_CLOCK_EARLY)
 set ::gate_master sg13g2_slgcp_1
 set ::inserted 0
+set ::delay_below_gates [expr {$::env(CLOCK_TREE) eq "lean"}]
 set block [ord::get_db_block]
 unset_timing_derate
 
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
-  }
-  return ""
-}
-
-proc clock_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} { return $iterm }
-  }
-  return ""
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
+source $::env(FLOW_SCRIPTS)/clock_common.tcl
 
 proc arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
@@ -132,22 +119,35 @@ proc insert_delay {iterm count} {
   set inst [$iterm getInst]
   lassign [$inst getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  set pin [get_pins [pin_name $iterm]]
+  set below [expr {$::delay_below_gates && [load_kind $iterm] eq "gate"}]
 
-  # Delay cells carry the bulk at a third of the power of buffers, and a buffer drives the head
+  # Delay cells carry the bulk at a third of the power of buffers, and a buffer drives the head,
+  # or the gate's loads. Below a gate each cell goes next to the gate's output, so the buffers
+  # come first there.
   set long [expr {max(0, int(floor(($count - 1) * $::step / $::long_step)))}]
   set short [expr {$count - int(round($long * $::long_step / $::step))}]
-  set cells [concat [lrepeat $long $::long_delay_cell] [lrepeat $short $::delay_cell]]
+  if {$below} {
+    set cells [concat [lrepeat $short $::delay_cell] [lrepeat $long $::long_delay_cell]]
+  } else {
+    set cells [concat [lrepeat $long $::long_delay_cell] [lrepeat $short $::delay_cell]]
+  }
   foreach cell $cells {
     set name clock_delay_$::inserted
-    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-      -buffer_name $name -net_name ${name}_net
-    set net [$iterm getNet]
-    $net setSigType CLOCK
-    foreach candidate [$net getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} { set name [[$candidate getInst] getName] }
+    if {$below} {
+      set pins [lmap load [net_loads [[output_iterm $inst] getNet]] { get_pins [pin_name $load] }]
+    } else {
+      set pins [get_pins [pin_name $iterm]]
     }
-    if {$cell eq $::delay_cell} { lappend ::private([pin_name $iterm]) $name }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name $name -net_name ${name}_net
+    # The new cell: the driver of the head's net, or the one load of the gate's output
+    if {$below} {
+      set new [[lindex [net_loads [[output_iterm $inst] getNet]] 0] getInst]
+    } else {
+      set new [[net_driver [$iterm getNet]] getInst]
+    }
+    [[output_iterm $new] getNet] setSigType CLOCK
+    if {$cell eq $::delay_cell} { lappend ::private([pin_name $iterm]) [$new getName] }
     incr ::inserted
   }
 }
@@ -157,15 +157,7 @@ proc remove_delay {iterm} {
   set key [pin_name $iterm]
   set name [lindex $::private($key) end]
   set ::private($key) [lrange $::private($key) 0 end-1]
-  set inst [[ord::get_db_block] findInst $name]
-  set in_net [[clock_input $inst] getNet]
-  set out_net [[output_iterm $inst] getNet]
-  foreach load [net_loads $out_net] {
-    $load disconnect
-    $load connect $in_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
+  bypass_cell [[ord::get_db_block] findInst $name]
 }
 
 # Mean arrival below a head, and the registers that set it
@@ -232,6 +224,7 @@ proc balance_level {driver_name net} {
       if {[info exists need([pin_name $head])]} { lappend shared $need([pin_name $head]) }
     }
     if {[llength $shared] < [llength $below] || [llength $shared] == 0} continue
+    if {$::delay_below_gates && [llength [lsearch -all -inline [lmap head $below { load_kind $head }] gate]] > 0} continue
     set count [expr {int(floor([tcl::mathfunc::min {*}$shared] / $::step))}]
     if {$count < 1} continue
     insert_delay $buffer $count
@@ -278,34 +271,14 @@ proc balance_level {driver_name net} {
 
 # The tree builder's own delay buffers go, with the register subtrees that it keeps apart from
 # the gates
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
-  set in_net [[clock_input $inst] getNet]
-  set out_net [[output_iterm $inst] getNet]
-  foreach load [net_loads $out_net] {
-    $load disconnect
-    $load connect $in_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out_net
-  incr removed
-}
-utl::info FLW 760 "$removed delay buffers of the tree builder removed"
+utl::info FLW 760 "[remove_builder_delays] delay buffers of the tree builder removed"
 estimate_parasitics -placement
 
 # Innermost gates first, then the gates above them, then the clock ports
 proc gate_depth {inst} {
   set depth 0
-  set iterm [clock_input $inst]
-  while {$iterm ne ""} {
-    set driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} { set driver [$candidate getInst] }
-    }
-    if {$driver eq ""} break
-    if {[[$driver getMaster] getName] eq $::gate_master} { incr depth }
-    set iterm [clock_input $driver]
+  foreach driver [clock_drivers [clock_input $inst]] {
+    if {[[[$driver getInst] getMaster] getName] eq $::gate_master} { incr depth }
   }
   return $depth
 }

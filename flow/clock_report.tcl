@@ -9,6 +9,8 @@
 # mean over all registers of each clock, the greatest distance of a port register from it, and
 # the clock cells by kind.
 
+source [file join [file dirname [info script]] clock_common.tcl]
+
 set corner $::env(CORNER)
 array set libs {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C}
@@ -54,27 +56,7 @@ proc sink_group {inst} {
 
 # Clock cells between the port and a pin
 proc clock_depth {pin} {
-  set depth 0
-  set iterm [sta::sta_to_db_pin $pin]
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    incr depth
-    set iterm ""
-    foreach candidate [$inst getITerms] {
-      if {[$candidate getIoType] eq "INPUT" && [[$candidate getMTerm] getName] in {A CLK}} {
-        set iterm $candidate
-      }
-    }
-    if {$iterm eq ""} break
-  }
-  return $depth
+  return [llength [clock_drivers [sta::sta_to_db_pin $pin]]]
 }
 
 # Registers on port paths: those that the data inputs reach and those that reach the outputs,
@@ -188,28 +170,14 @@ puts "hold buffers $hold"
 if {[info exists ::env(TRACE)]} {
   foreach name $::env(TRACE) {
     puts "trace $name [format %.3f [get_property [get_pins $name] arrival_max_rise]]"
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    while {1} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate }
-      }
-      if {$driver eq ""} break
+    foreach driver [clock_drivers [sta::sta_to_db_pin [get_pins $name]]] {
       set inst [$driver getInst]
-      set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+      set net [$driver getNet]
+      set pin [get_pins [pin_name $driver]]
       lassign [$inst getLocation] x y
       puts [format "  %-50s %-16s %7.1f %7.1f %6.3f fanout %d" [$inst getName] [[$inst getMaster] getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [get_property $pin arrival_max_rise] \
         [expr {[llength [$net getITerms]] - 1}]]
-      set iterm ""
-      foreach candidate [$inst getITerms] {
-        if {[$candidate getIoType] eq "INPUT" && [[$candidate getMTerm] getName] in {A CLK}} {
-          set iterm $candidate
-        }
-      }
-      if {$iterm eq ""} break
     }
   }
 }

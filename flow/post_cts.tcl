@@ -3,13 +3,30 @@
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+
+# The lean tree is sized for its real loads, so the tree builder's delay buffers and dummy
+# loads go first
+if {$::env(CLOCK_TREE) eq "lean"} {
+  source $::env(FLOW_SCRIPTS)/clock_common.tcl
+  utl::info FLW 792 "[remove_builder_delays] delay buffers and [remove_builder_loads] dummy loads of the tree builder removed"
+  estimate_parasitics -placement
+}
 source $::env(FLOW_SCRIPTS)/clock_fanout.tcl
-source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+if {$::env(CLOCK_TREE) eq "lean"} {
+  source $::env(FLOW_SCRIPTS)/clock_sizing.tcl
+} elseif {$::env(CLOCK_TREE) eq "full"} {
+  source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+} else {
+  utl::error FLW 770 "CLOCK_TREE is $::env(CLOCK_TREE), not full or lean"
+}
 source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # The port budgets follow the balanced tree
 source $::env(FUNC_SDC)
 estimate_parasitics -placement
+if {$::env(CLOCK_TREE) eq "lean"} {
+  source $::env(FLOW_SCRIPTS)/clock_enables.tcl
+}
 
 # rst_n is asynchronous in the functional mode, where its hold is not timed, but the shift
 # mode times it as an input on clk into the synchronizer's first flop. A delay cell there

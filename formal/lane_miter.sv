@@ -1,4 +1,5 @@
-// The lane against its mutant from one start, under the reset rules of the specification
+// The lane against its mutant from one start, under the reset rules of the specification and,
+// for the history mutant, its strobe and lane-state rules
 module lane_miter (
   input logic        rst_n,
   input logic        run,
@@ -54,11 +55,48 @@ module lane_miter (
     if (rst_n && !rst_n_before)
       assume (low_edges + sampled_low >= MINIMUM_EDGES);
 
+  // Takes at the last two edges, and whether the lane has run at every edge since a starting
+  // take, with no compute reset in between
+  logic [1:0] recent_takes;
+  logic running;
+
+  always_ff @(posedge clk)
+    recent_takes <= {recent_takes[0], take};
+
+  always_ff @(posedge clk or negedge reset_n)
+    if (!reset_n)
+      running <= 1'b0;
+    else if (!run)
+      running <= 1'b0;
+    else if (take && start)
+      running <= 1'b1;
+
+  // Lane controls as sampled at a rising clk edge, held to the specification's strobe and
+  // lane-state rules for the history proof. Accepted strobes are at least three edges apart,
+  // and a lane leaves reset or IDLE only at a starting take, so a take without start needs a
+  // running lane.
+`ifdef SPACED_TAKES
+  always_comb
+    if (!clk)
+      spaced_takes: assume (!take || recent_takes == '0);
+`endif
+
+`ifdef STARTING_TAKE
+  always_comb
+    if (!clk)
+      starting_take: assume (!take || start || running);
+`endif
+
   // Original and mutant
   logic differ;
   logic [4:0] equal;
   logic [`WATCHED_BITS-1:0] watched_original;
   logic [`WATCHED_BITS-1:0] watched_mutant;
+`ifdef HISTORY
+  logic [2:0] sel_code;
+  logic [2:0] sel_history_code;
+  logic sel_start;
+`endif
 
   pair lanes (
     .in_clk(clk),
@@ -84,6 +122,11 @@ module lane_miter (
     .cmp_result(equal[3]),
     .cmp_result_valid(equal[4]),
     .watched_original(watched_original),
+`ifdef HISTORY
+    .original_sel_code(sel_code),
+    .original_sel_history_code(sel_history_code),
+    .original_sel_start(sel_start),
+`endif
     .watched_mutant(watched_mutant)
   );
 
@@ -101,12 +144,28 @@ module lane_miter (
   // Equal start
   initial assume (!differ && watched_original == watched_mutant);
 
+`ifdef HISTORY
+  // The mutant's channel 1 history keeps its word through a reset, until the channel's
+  // starting crossing overwrites it at the second edge after the starting take. Up to then
+  // nothing may read it, which the induction needs spelled out: SEL holds no history code for
+  // channel 1, a channel 0 crossing in SEL is a starting one, and in a running lane that
+  // crossing is still in SEL and came with the take of the last edge.
+  logic history_unread;
+
+  assign history_unread = !sel_history_code[1] && (!sel_code[0] || sel_start)
+    && (!running || (sel_code[1:0] != '0 && sel_code[0] == recent_takes[0]));
+`endif
+
   // The claim is the first assertion. The other two make it provable by induction: every other
   // register and the SRAM pins stay equal, so both SRAMs hold the same words.
   always_comb begin
     lane_outputs: assert (&equal);
     other_state: assert (!differ);
+`ifdef HISTORY
+    mutated_register: assert (history_unread || watched_original == watched_mutant);
+`else
     mutated_register: assert (first_reset_cycle || watched_original == watched_mutant);
+`endif
   end
 
 endmodule

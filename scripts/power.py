@@ -23,12 +23,16 @@ SRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 RUNS = {"full": "workload", "partial": "partial", "idle": "idle"}
 LIMITS = {"partial": 0.45, "idle": 0.15}
+# The project's own goals for release 1.1, tighter than the specification's limits: full load
+# below release 1.0's 38.09 mW, and the shares of full load
+GOALS = {"full": 38.09, "partial": 0.44, "idle": 0.14}
 MINIMUM_ANNOTATED = 0.95
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C"}
 JUDGED_CORNER = "slow"
 SEED = 1
 SCOPE = ["power_bench", "bench", "dut"]
 RENAMED = "renamed_"
+PLACEMENT = "placement"
 PORT_BIT = "port_bit_"
 
 # Verilator ignores the scope of $dumpvars and never stops at $dumpoff, so the dump starts at
@@ -239,9 +243,8 @@ def annotated_share(text):
     return counts["vcd"], sum(counts.values())
 
 
-def standard_cell_power(text, corner):
-    """Power of the standard cells in mW, from one corner's report_power: the total without the
-    macro and pad groups."""
+def power_groups(text, corner):
+    """Power of each group in W, from one corner's report_power."""
     marker = f"power {corner}\n"
     if marker not in text:
         raise PowerError(f"no power report at the {corner} corner")
@@ -259,11 +262,23 @@ def standard_cell_power(text, corner):
     missing = [group for group in POWER_GROUPS if group not in groups]
     if missing:
         raise PowerError(f"the {corner} power report has no {', '.join(missing)} line")
+    return groups
+
+
+def standard_cell_power(text, corner):
+    """Power of the standard cells in mW, from one corner's report_power: the total without the
+    macro and pad groups."""
+    groups = power_groups(text, corner)
     cells = groups["Total"] - groups["Macro"] - groups["Pad"]
     parts = groups["Sequential"] + groups["Combinational"] + groups["Clock"]
     if cells <= 0 or abs(parts - cells) > 1e-4 * groups["Total"]:
         raise PowerError(f"the {corner} power report does not add up ({parts:.6e} W against {cells:.6e} W)")
     return 1000.0 * cells
+
+
+def clock_network_power(text, corner):
+    """Power of the clock network's cells (buffers, delay cells and clock gates) in mW."""
+    return 1000.0 * power_groups(text, corner)["Clock"]
 
 
 # Targets
@@ -277,6 +292,16 @@ def judge(power):
     if not full > 0:
         raise PowerError(f"full-load power is {full} mW")
     return {case: (power[case] / full, limit, power[case] / full <= limit) for case, limit in LIMITS.items()}
+
+
+def goal_misses(power, ratios):
+    """The release goals that the slow-corner figures miss."""
+    misses = []
+    if not power["full"] < GOALS["full"]:
+        misses.append(f"full load is {power['full']:.2f} mW, goal below {GOALS['full']:.2f} mW")
+    misses += [f"{case} load is {100 * share:.1f}% of full load, goal at most {100 * GOALS[case]:.1f}%"
+               for case, (share, _, _) in ratios.items() if share > GOALS[case]]
+    return misses
 
 
 def faults(annotated, ratios):
@@ -301,7 +326,7 @@ def table(power, annotated, ratios, corners):
 # Steps
 
 def check_inputs(args, libraries):
-    files = [args.odb, args.netlist, *args.spef.values(), SDC, BENCH, POWER_TCL, args.platform / "lef/sg13g2_tech.lef",
+    files = [args.odb, args.netlist, *[spef for spef in args.spef.values() if spef != PLACEMENT], SDC, BENCH, POWER_TCL, args.platform / "lef/sg13g2_tech.lef",
              args.platform / "lef/sg13g2_stdcell.lef", args.sram_views / f"lef/{SRAM}.lef"]
     files += [CASES / f"{bench_run}.{kind}.hex" for bench_run in RUNS.values() for kind in ("stim", "exp")]
     files += [library for corner in libraries.values() for library in corner]
@@ -377,9 +402,10 @@ def analyse(args, case, activity, libraries, folder):
     try:
         annotated, pins = annotated_share(text)
         power = {corner: standard_cell_power(text, corner) for corner in libraries}
+        clock = {corner: clock_network_power(text, corner) for corner in libraries}
     except PowerError as error:
         raise PowerError(f"{case} case: {error}, see {log}")
-    return annotated / pins, power
+    return annotated / pins, power, clock
 
 
 def main():
@@ -387,7 +413,8 @@ def main():
     parser.add_argument("--odb", type=Path, required=True, help="routed database")
     parser.add_argument("--netlist", type=Path, required=True, help="netlist of the routed database")
     parser.add_argument("--spef", action="append", required=True,
-                        help="parasitics of the routed database, as CORNER=FILE for each corner or one FILE for all")
+                        help="parasitics of the routed database, as CORNER=FILE for each corner or one FILE for all; "
+                             "'placement' estimates them from the placement")
     parser.add_argument("--work", type=Path, required=True, help="folder for simulations, activity and reports")
     parser.add_argument("--corner", action="append", choices=sorted(CORNERS),
                         help="corner to report, given once for each (default: slow and typ)")
@@ -402,7 +429,10 @@ def main():
     started = time.monotonic()
     corners = list(dict.fromkeys(args.corner or ["slow", "typ"]))
     given = dict(item.split("=", 1) if "=" in item else ("", item) for item in args.spef)
-    args.spef = {corner: Path(given.get(corner, given.get("", ""))).resolve() for corner in corners}
+    # "placement" stands for parasitics estimated from the placement, for a quick figure before
+    # routing
+    args.spef = {corner: given.get(corner, given.get("", "")) for corner in corners}
+    args.spef = {corner: spef if spef == PLACEMENT else Path(spef).resolve() for corner, spef in args.spef.items()}
     missing = [corner for corner in corners if corner not in given and "" not in given]
     if missing:
         sys.exit(f"FAIL no parasitics given for the {', '.join(missing)} corner")
@@ -427,11 +457,14 @@ def main():
             jobs = {case: pool.submit(analyse, args, case, activities[case], libraries, args.work / case)
                     for case in RUNS}
             results = {case: job.result() for case, job in jobs.items()}
-        annotated = {case: share for case, (share, _) in results.items()}
-        power = {corner: {case: figures[corner] for case, (_, figures) in results.items()} for corner in corners}
+        annotated = {case: share for case, (share, _, _) in results.items()}
+        power = {corner: {case: figures[corner] for case, (_, figures, _) in results.items()} for corner in corners}
+        clock = {corner: {case: figures[corner] for case, (_, _, figures) in results.items()} for corner in corners}
 
         ratios = judge(power[JUDGED_CORNER])
         summary = table(power, annotated, ratios, corners)
+        summary += "\n" + "\n".join(f"clock network, {case}: " + ", ".join(
+            f"{clock[corner][case]:.3f} mW {corner}" for corner in corners) for case in RUNS)
     except PowerError as error:
         sys.exit(f"FAIL {error}")
 
@@ -440,10 +473,13 @@ def main():
     print(f"standard cells only, SRAM macros left out; ratios judged at the {JUDGED_CORNER} corner; "
           f"{time.monotonic() - started:.0f} s")
     misses = faults(annotated, ratios)
-    if misses:
-        print("\n".join(f"FAIL {fault}" for fault in misses))
+    goals = goal_misses(power[JUDGED_CORNER], ratios)
+    if misses or goals:
+        print("\n".join(f"FAIL {fault}" for fault in misses + goals))
         sys.exit(1)
     print("PASS partial and idle power within the specification's shares of full load")
+    print(f"PASS release goals: full load below {GOALS['full']:.2f} mW, partial at most "
+          f"{100 * GOALS['partial']:.1f}% and idle at most {100 * GOALS['idle']:.1f}% of it")
 
 
 if __name__ == "__main__":

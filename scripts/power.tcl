@@ -1,4 +1,4 @@
-# Power of one bench run on the routed database, at each corner named in CORNERS
+# Power of one bench run on a saved database, at each corner named in CORNERS
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(SRAM_LEF)
@@ -11,8 +11,18 @@ foreach corner $::env(CORNERS) {
 }
 
 read_db $::env(ODB)
+# Extracted parasitics, or an estimate from the placement where SPEF_<corner> is "placement"
+set estimate 0
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF_$corner)
+  if {$::env(SPEF_$corner) eq "placement"} {
+    set estimate 1
+  } else {
+    read_spef -corner $corner $::env(SPEF_$corner)
+  }
+}
+if {$estimate} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -7,8 +7,8 @@ from types import SimpleNamespace
 
 import pytest
 
-from power import (PowerError, annotated_share, bench_window, faults, judge, simulation_netlist,
-                   standard_cell_power, unheld_ports, write_window)
+from power import (PowerError, annotated_share, bench_window, clock_network_power, faults, goal_misses, judge,
+                   simulation_netlist, standard_cell_power, unheld_ports, write_window)
 
 SCRIPT = Path(__file__).with_name("power.py")
 
@@ -183,6 +183,15 @@ def test_standard_cell_power_leaves_out_the_macros():
     assert standard_cell_power(POWER_REPORT.format(corner="slow"), "slow") == pytest.approx(42.92542)
 
 
+def test_clock_network_power_is_the_clock_group():
+    assert clock_network_power(POWER_REPORT.format(corner="typ"), "typ") == pytest.approx(23.03748)
+
+
+def test_clock_network_power_of_a_missing_corner_fails():
+    with pytest.raises(PowerError, match="no power report at the fast corner"):
+        clock_network_power(POWER_REPORT.format(corner="slow"), "fast")
+
+
 def test_power_of_the_asked_corner_is_taken():
     text = POWER_REPORT.format(corner="slow") + POWER_REPORT.format(corner="typ").replace("4.398160e-02",
                                                                                        "5.398160e-02")
@@ -245,6 +254,22 @@ def test_partial_load_over_its_limit_fails():
 def test_idle_over_its_limit_fails():
     ratios = judge({"full": 40.0, "partial": 17.9, "idle": 6.1})
     assert faults({}, ratios) == ["idle load is 15.2% of full load, at most 15% allowed"]
+
+
+def test_release_goals_met():
+    power = {"full": 30.0, "partial": 13.2, "idle": 4.2}
+    assert goal_misses(power, judge(power)) == []
+
+
+def test_full_load_at_the_release_goal_misses_it():
+    power = {"full": 38.09, "partial": 10.0, "idle": 3.0}
+    assert goal_misses(power, judge(power)) == ["full load is 38.09 mW, goal below 38.09 mW"]
+
+
+def test_shares_over_the_release_goals_miss_them():
+    power = {"full": 30.0, "partial": 13.3, "idle": 4.3}
+    assert goal_misses(power, judge(power)) == ["partial load is 44.3% of full load, goal at most 44.0%",
+                                                "idle load is 14.3% of full load, goal at most 14.0%"]
 
 
 def test_poorly_annotated_dump_fails():

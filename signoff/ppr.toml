@@ -73,3 +73,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# The project's own goal for release 1.1: the clock network's power for the workload at the
+# typical corner, down from 21.5 mW in release 1.0
+[[goal]]
+figure = "clock_power_mw"
+max = 15.0

@@ -43,4 +43,4 @@ def test_register_reset_through_d_is_refused(tmp_path):
         ("control_hold: tcl lane_pair.tcl interp.hold0", "control_hold: tcl lane_pair.tcl fir_code")])
     code, log = run(job, "control_hold", tmp_path / "refused")
     assert code == ERROR
-    assert "fir_code is not driven by exactly one flip-flop with an asynchronous reset" in log
+    assert "fir_code is not driven by flip-flops with an asynchronous reset only" in log
