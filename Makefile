@@ -1,8 +1,8 @@
 # Piapiac-PPR build: OpenROAD-flow-scripts on IHP SG13G2, one target per stage
 
 FLOW_HOME ?= /opt/orfs/flow
-# Clock tree plan of the tree stage, full or lean (flow/cts.mk)
-CLOCK_TREE ?= full
+# Clock tree plan of the tree stage (flow/cts.mk): lean from release 1.1, full for release 1.0's
+CLOCK_TREE ?= lean
 export CLOCK_TREE
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR ?= /tmp
@@ -91,21 +91,25 @@ $(RESULTS)/5_routed.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 	cp $(RESULTS)/5_route.odb $@
 
-# Repair against the extraction of the routed design. Its result becomes the routed database
-# that the final stage reads.
+# Repair against the extraction of the routed design, in two rounds, each against the
+# extraction of the database before it. The result becomes the routed database that the final
+# stage reads.
+define extract_corners
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=$(2) EXTRACT_ODB=$(1).odb \
+	  EXTRACT_SPEF=$(1).spef
+	for corner in slow fast; do \
+	  python3 flow/spef_corners.py $(RESULTS)/$(1).spef $$corner $(RESULTS)/$(1)_$$corner.spef || exit 1; \
+	done
+endef
 $(RESULTS)/5_eco.odb: $(RESULTS)/5_routed.odb $(STAMPS)/eco.sha
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	  EXTRACT_ODB=5_routed.odb EXTRACT_SPEF=5_routed.spef
-	for corner in slow fast; do \
-	  python3 flow/spef_corners.py $(RESULTS)/5_routed.spef $$corner $(RESULTS)/5_routed_$$corner.spef || exit 1; \
-	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(call extract_corners,5_routed,5_4_extract)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_ROUND=1 ECO_INPUT=5_routed \
+	  ECO_OUTPUT=5_eco_1
+	$(call extract_corners,5_eco_1,5_6_extract)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco ECO_ROUND=2 ECO_INPUT=5_eco_1 \
+	  ECO_OUTPUT=5_eco
 	cp $@ $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
-	  EXTRACT_ODB=5_eco.odb EXTRACT_SPEF=5_eco.spef
-	for corner in slow fast; do \
-	  python3 flow/spef_corners.py $(RESULTS)/5_eco.spef $$corner $(RESULTS)/5_eco_$$corner.spef || exit 1; \
-	done
+	$(call extract_corners,5_eco,5_8_extract)
 	$(MAKE) --no-print-directory timing-report REPORT_DB=$@ SPEF_SLOW=$(RESULTS)/5_eco_slow.spef \
 	  SPEF_FAST=$(RESULTS)/5_eco_fast.spef CLOCK_TREE_BUILT=1
 

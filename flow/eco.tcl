@@ -3,15 +3,18 @@
 # Global-route parasitics miss the detours and layer changes of the detailed routes, so the
 # routed design is repaired for slew, capacitance, setup and hold against its extraction
 # (flow/extract.tcl), and only the nets whose pins were added, resized or moved are routed
-# again.
+# again. A second round (ECO_ROUND 2) repairs the result against its own extraction, by
+# resizing for setup, because the nets that the first round makes have no extraction while it
+# repairs. ECO_INPUT and ECO_OUTPUT name the databases.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_routed.odb 5_route.sdc
+load_design $::env(ECO_INPUT).odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+set first_round [expr {$::env(ECO_ROUND) == 1}]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT)_$corner.spef
 }
 
 report_worst_slack -max -digits 3
@@ -19,11 +22,18 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Cells as they stand, to find what the repair touches
+# Cells and connections as they stand, to find what the repair touches
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
 }
 
 remove_fillers
@@ -31,32 +41,39 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
-repair_design_helper
+if {$first_round} {
+  set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+  repair_design_helper
 
-# On extracted parasitics repair_design cannot rebuffer a net, so a long net that detours round
-# an SRAM can stay over its slew or capacitance limit. Such a net gets an sg13g2_buf_8 beside
-# its driver, which then drives only the buffer.
-with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
-set drivers [dict create]
-foreach line [split $violations "\n"] {
-  if {![string match *VIOLATED* $line]} continue
-  set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
-  if {[llength $pin] != 1} continue
-  set net [get_nets -of_objects $pin]
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    dict set drivers [get_full_name $driver] $net
+  # On extracted parasitics repair_design cannot rebuffer a net, so a long net that detours round
+  # an SRAM can stay over its slew or capacitance limit. Such a net gets an sg13g2_buf_8 beside
+  # its driver, which then drives only the buffer.
+  with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+  set drivers [dict create]
+  foreach line [split $violations "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $net
+    }
   }
+  set index 0
+  dict for {name net} $drivers {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [string map {[ \[ ] \]} $name]]]] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    incr index
+  }
+  utl::info FLW 734 "$index nets over their slew or capacitance limit driven by a new buffer"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+} else {
+  # In run 13 the first round's fanout repair put an sg13g2_buf_1 on eleven loads of the reset
+  # tree, which it timed without the new net's wire, and a configuration gate's enable went
+  # from +0.60 ns to -0.09 ns. Resizing on the new extraction mends such cells in place.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -repair_tns 100 -verbose
 }
-set index 0
-dict for {name net} $drivers {
-  lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [string map {[ \[ ] \]} $name]]]] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_drive_$index -net_name eco_drive_net_$index
-  incr index
-}
-utl::info FLW 734 "$index nets over their slew or capacitance limit driven by a new buffer"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Hold repair can give up on a few endpoints. Each gets a delay cell of its own where setup
@@ -76,8 +93,16 @@ utl::info FLW 733 "$index delay cells for hold"
 detailed_placement
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell go, so that the router redraws them
+# Wires of every net on a new, resized or moved cell, and of every net whose pins changed, go,
+# so that the router redraws them
 set touched [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -106,4 +131,4 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb

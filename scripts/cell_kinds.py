@@ -33,7 +33,7 @@ MASTERS = [
 
 # Buffers and inverters added by the flow carry the prefix of the step that placed them
 NAMES = [
-    (r"(clkbuf|delaybuf|clkload|clock_split|clock_delay)", "clock-tree buffers and loads"),
+    (r"(clkbuf|delaybuf|clkload|clock_split|clock_delay|clock_enable_delay|clock_gate_driver)", "clock-tree buffers and loads"),
     (r"(hold|reset_hold_delay|eco_hold_delay)", "hold buffers"),
     (r"(place|fanout|input|output|rebuffer|split|wire|load_slew|max_cap|max_length)\d", "port and repair buffers"),
     (r"eco_drive_\d", "port and repair buffers"),

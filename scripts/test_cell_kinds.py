@@ -23,6 +23,8 @@ LISTING = [
     ("sg13g2_buf_4", "delaybuf_3_clk"),
     ("sg13g2_inv_2", "clkload17"),
     ("sg13g2_buf_16", "clock_split_1_0"),
+    ("sg13g2_dlygate4sd3_1", "clock_enable_delay_4712470"),
+    ("sg13g2_buf_4", "clock_gate_driver_3"),
     ("sg13g2_dlygate4sd3_1", "hold88"),
     ("sg13g2_dlygate4sd3_1", "reset_hold_delay"),
     ("sg13g2_antennanp", "sram_antenna_4"),
@@ -52,8 +54,8 @@ def test_every_kind_counted(tmp_path):
     assert code == 0, output
     assert counts(output) == {
         "flip-flops": 2, "clock gates": 1, "logic": 3, "tie cells": 2, "port and repair buffers": 3,
-        "scan and test-control buffers": 1, "clock-tree buffers and loads": 4, "hold buffers": 2, "antenna diodes": 1,
-        "standard cells": 19, "SRAM macros": 1, "fill and decap": 2, "taps": 0}
+        "scan and test-control buffers": 1, "clock-tree buffers and loads": 6, "hold buffers": 2, "antenna diodes": 1,
+        "standard cells": 21, "SRAM macros": 1, "fill and decap": 2, "taps": 0}
 
 
 def test_unknown_master_fails(tmp_path):
