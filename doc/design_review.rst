@@ -151,7 +151,9 @@ build (placement parasitics) and the Liberty tables.
      - After setup repair, the delay cells next to a gate move ahead of it until its enable
        keeps 0.4 ns of setup at the slow corner (``flow/clock_enables.tcl``). The cells moved
        run in every cycle and are counted in the power figures.
-     - run 13: FLW-0782 and sign-off's slack at the slow corner
+     - run 13: 59 delay cells moved ahead of 39 gates at the tree stage, and a second round
+       of the routed repair (``make eco``) for an enable that its first round broke; sign-off's
+       setup, +0.057 ns at worst
    * - T2
      - The buffers were sized before the tree builder's delay buffers came out. A trunk
        buffer sized ``sg13g2_buf_4`` for a delay buffer 33 um away then drove five loads up to
@@ -160,7 +162,9 @@ build (placement parasitics) and the Liberty tables.
      - high
      - The tree builder's delay buffers and dummy loads come out before sizing, and sizing
        repeats until no buffer changes. Nets over the limit are named by a warning.
-     - run 13: FLW-0774 and FLW-0776
+     - run 13: 274 delay buffers and 242 dummy loads out before sizing; eleven nets warned
+       over 0.15 ns (worst 0.28 ns, lane subtrees about 700 um across), kept after repeaters on
+       them cost 0.35 ns of insertion delay
    * - T3
      - 17 registers in lanes 0 and 1 read 0.19 to 0.20 ns of clock-pin slew at the typical
        corner at the tree stage, on leaves whose registers lie 711 to 777 um apart, against
@@ -168,13 +172,13 @@ build (placement parasitics) and the Liberty tables.
      - medium
      - The plan gives the leaves as the tree builder's clusters, most within 50 um. Routed,
        the same leaves read 0.098 ns in release 1.0, and sign-off measures the routed pins.
-     - run 13: sign-off's clock-pin slew at the typical corner
+     - run 13: sign-off's clock-pin slew at the typical corner, 119 ps
    * - T4
      - The specification called the lean tree the default while the flow's default was
        still release 1.0's tree.
      - low
      - The default follows the signed-off tree.
-     - the flow's settings in run 13's record
+     - run 13, built with the lean tree as the default
    * - T5
      - The release's power goals were checked by ``make power`` but not given in the
        specification, and the plan's claim that the balancing change removes almost all of the
@@ -183,23 +187,24 @@ build (placement parasitics) and the Liberty tables.
      - medium
      - The Power section gives the goals, sign-off holds the 15 mW clock-network goal, and the
        Clock tree section gives the idle breakdown.
-     - ``make power`` and sign-off's goal on run 13
+     - run 13: ``make power`` (full 28.59 mW, partial 40.2%, idle 8.4% at slow) and
+       sign-off's goal (9.50 mW)
    * - T6
      - The plan gave no hold cost. The tree stage took 1,069 hold buffers against 872 with
        release 1.0's tree, mostly on scan paths between branches with their own delay chains.
      - low
      - The plan states the cost.
-     - run 13: hold buffers in its record
+     - run 13: 1,489 hold buffers against 1,193 in run 12
    * - T7
      - The tree builder's 231 dummy loads stayed, 22 of them on the trunk, which runs in
        every cycle, among them ``sg13g2_inv_8`` cells of 22.5 fF.
      - medium
      - They come out with the delay buffers (T2).
-     - run 13: FLW-0792
+     - run 13: 242 dummy loads removed at the tree stage
    * - T8
      - The plan said that the SRAM's early clock shrinks its address and data hold windows.
        It adds hold margin and costs setup (``A_DIN`` hold +0.22 ns at slow, address setup
        +6.2 ns).
      - low
      - Reworded.
-     - sign-off's hold at the fast corner on run 13
+     - run 13: sign-off's hold, +0.031 ns at worst

@@ -14,10 +14,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
 
-# Clock tree plan: "full" builds release 1.0's tree (every buffer sg13g2_buf_16, balancing delay
-# ahead of the clock gates); "lean" sizes each clock buffer for its load and puts a gate's
-# balancing delay below it (the specification's section Clock tree)
-export CLOCK_TREE ?= full
+# Clock tree plan: "lean" sizes each clock buffer for its load and puts a gate's balancing delay
+# below it (the specification's section Clock tree); "full" builds release 1.0's tree, every
+# buffer sg13g2_buf_16 and the balancing delay ahead of the clock gates
+export CLOCK_TREE ?= lean
 # Slew that the lean tree's buffers keep at the pins they drive, in ns at the slow corner
 export CLOCK_SLEW_SLOW = 0.15
 # Setup slack at the slow corner that a lean-tree gate's enable keeps before routing, in ns.

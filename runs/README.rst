@@ -125,11 +125,19 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - the same layout as run 12; SIGNOFF PASS with the release bars
+   * - `13 <run13-lean-tree.rst>`_
+     - the lean clock tree from run 12's placement, commit 226cbb8
+     - GDS, full sign-off, own checks, views
+     - +0.057 / 0 (sign-off)
+     - +0.031 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 42,417 cells, 53.72%; power 40.2% and 8.4%; clock network 9.50 mW; port skew 0.187 ns; SIGNOFF PASS; utilization check fails
 
 Pictures are in img/, drawn with ``make picture``.
 
 Run 4 supersedes run 2 as the placement of record. Runs 7, 8 and 10 were trial builds in
 folders of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
-clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder. Run 12 is the
-run of record: its figures are in ``signoff.csv``. The release run repeats it from a clean
-clone.
+clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder. Run 12 is
+release 1.0's run, which the release run repeats from a clean clone. Run 13 is the run of
+record for the lean clock tree: its figures are in ``signoff.csv``.
