@@ -3,16 +3,18 @@
 # ABC's buffers go before placement, and repair puts back what the layout needs
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline, fixed at RTL freeze. The core holds the routed design of run 5 (the frozen RTL at
-# TAPS = 4) at 56% utilization, counted as standard-cell plus SRAM area over the core:
-#   standard cells of the routed design, fill left out     764,748 um2
+# Outline, fixed at RTL freeze and sized again for release 1.1, whose lean clock tree took
+# 42,707 um2 of cells out of the same frozen RTL (TAPS = 4). The core holds the routed design of
+# run 13 at 56% utilization, counted as standard-cell plus SRAM area over the core:
+#   standard cells of the routed design, fill left out     715,017 um2
 #   six SRAMs of 416.64 x 191.34 um                         478,319 um2
-#   total 1,243,067 um2, over 0.56 gives a core of 2,219,763 um2
-# At 3:2 that is 1,824.96 x 1,217.16 um (3,802 sites of 0.48 um by 322 rows of 3.78 um), which
-# gives 55.96%. The die is 3:2 as well, with the core 33.12 um in from the sides and 22.68 um
+#   total 1,193,336 um2, over 0.56 gives a core of 2,130,957 um2
+# At 3:2 that is 1,786.08 x 1,190.70 um (3,721 sites of 0.48 um by 315 rows of 3.78 um), which
+# gives 56.11%. The die is 3:2 as well, with the core 33.12 um in from the sides and 22.68 um
 # (six rows) in from the south edge, since the rows start on multiples of their height.
-export DIE_AREA = 0 0 1891.20 1260.80
-export CORE_AREA = 33.12 22.68 1858.08 1239.84
+# Release 1.0 (run 12) had a core of 1,824.96 x 1,217.16 um in a die of 1,891.20 x 1,260.80 um.
+export DIE_AREA = 0 0 1852.32 1234.88
+export CORE_AREA = 33.12 22.68 1819.20 1213.38
 
 # Pins by edge, in channel order
 export LOAD_ADDITIONAL_FILES = 0
