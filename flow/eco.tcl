@@ -73,6 +73,40 @@ if {$first_round} {
   # tree, which it timed without the new net's wire, and a configuration gate's enable went
   # from +0.60 ns to -0.09 ns. Resizing on the new extraction mends such cells in place.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -repair_tns 100 -verbose
+
+  # The first round's fanout buffers are timed without their own wires too. In run 14 one
+  # (an sg13g2_buf_1) came out at 321 fF on its extraction, over the 300 fF that its Liberty
+  # allows. A signal driver over its capacitance or slew limit is sized up within its family,
+  # in place, one size a pass; clock nets keep the sizes that the tree stage gave them.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+    set drivers [dict create]
+    foreach line [split $violations "\n"] {
+      if {![string match *VIOLATED* $line]} continue
+      set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
+      if {[llength $pin] != 1} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} continue
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} continue
+      foreach larger {2 4 8 16} {
+        if {$larger <= $size} continue
+        set bigger [get_lib_cells -quiet */${family}_$larger]
+        if {[llength $bigger] == 0} continue
+        replace_cell [get_cells [string map {[ \[ ] \]} $name]] [lindex $bigger 0]
+        utl::info FLW 735 "$name sized from $master to ${family}_$larger for its capacitance or slew limit"
+        incr resized
+        break
+      }
+    }
+    if {$resized == 0} break
+  }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
