@@ -36,6 +36,22 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set connections [$net getName] [net_pins $net] }
 }
 
+# Drivers of the nets over their slew or capacitance limit, by pin name, with their nets
+proc over_limit_drivers {} {
+  with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+  set drivers [dict create]
+  foreach line [split $violations "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $net
+    }
+  }
+  return $drivers
+}
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -48,19 +64,8 @@ if {$first_round} {
   # On extracted parasitics repair_design cannot rebuffer a net, so a long net that detours round
   # an SRAM can stay over its slew or capacitance limit. Such a net gets an sg13g2_buf_8 beside
   # its driver, which then drives only the buffer.
-  with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
-  set drivers [dict create]
-  foreach line [split $violations "\n"] {
-    if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
-    if {[llength $pin] != 1} continue
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name $driver] $net
-    }
-  }
   set index 0
-  dict for {name net} $drivers {
+  dict for {name net} [over_limit_drivers] {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [string map {[ \[ ] \]} $name]]]] getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_drive_$index -net_name eco_drive_net_$index
@@ -79,17 +84,12 @@ if {$first_round} {
   # allows. A signal driver over its capacitance or slew limit is sized up within its family,
   # in place, one size a pass; clock nets keep the sizes that the tree stage gave them.
   for {set pass 1} {$pass <= 3} {incr pass} {
-    with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
     set drivers [dict create]
-    foreach line [split $violations "\n"] {
-      if {![string match *VIOLATED* $line]} continue
-      set pin [get_pins -quiet [string map {[ \[ ] \]} [lindex $line 0]]]
-      if {[llength $pin] != 1} continue
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-        if {[[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} continue
-        dict set drivers [$inst getName] $inst
-      }
+    dict for {name net} [over_limit_drivers] {
+      set driver [get_pins [string map {[ \[ ] \]} $name]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK"} continue
+      dict set drivers [$inst getName] $inst
     }
     set resized 0
     dict for {name inst} $drivers {
