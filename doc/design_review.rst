@@ -208,3 +208,35 @@ build (placement parasitics) and the Liberty tables.
      - low
      - Reworded.
      - run 13: sign-off's hold, +0.031 ns at worst
+
+Two more faults of release 1.1 came to light after that review, through the project's checks
+and sign-off rather than a reviewer. They are listed here with the same columns.
+
+.. list-table:: Release 1.1, found by checks after the review
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan kept release 1.0's outline. The lean tree took 42,707 um\ :sup:`2` of cells
+       out of the routed design, and run 13's final layout stood at 53.72%, outside the 56%
+       +- 2 points that ``make utilization`` holds.
+     - high
+     - The outline is sized again from run 13's routed area at 56% (the specification's
+       sections RTL freeze and Floorplan): core 1,786.08 x 1,190.70 um in a die of
+       1,852.32 x 1,234.88 um, pins, SRAM columns and grid placed from the core's corner as
+       before.
+     - run 14 (release 1.1 build): ``make utilization``
+   * - C2
+     - The routed repair's second round only resized for setup. A fanout buffer that the first
+       round made (``sg13g2_buf_1``, timed without its own wire) drove 321 fF on the
+       extraction of the first release 1.1 build, over the 300 fF of its Liberty, and
+       sign-off's capacitance check failed in both modes.
+     - high
+     - The second round sizes a signal driver over its capacitance or slew limit up within its
+       family, in place, clock nets left alone (``flow/eco.tcl``).
+     - run 14 (release 1.1 build): sign-off's electrical check

@@ -8,15 +8,16 @@ signal pins on all four edges and its supply pins on TopMetal2. These notes give
 needs around it. The ports, registers and bus behaviour are in the interface document, and the
 function, timing budget and resets in the specification.
 
-Every figure here comes from run 12, the run of record (commit fe4168c, final layout and
-sign-off of that run). ``make integration-figures`` prints the outline, pins, straps, strap
-currents, IR share, clock arrivals and port windows again from the final layout and sign-off
-output of the current build, so that the tables can be renewed from a later run.
+Every figure here comes from run 14, the build of release 1.1 (commit 88569c3, final layout
+and sign-off of that run), except where the text names run 12 (release 1.0).
+``make integration-figures`` prints the outline, pins, straps, strap currents, IR share, clock
+arrivals and port windows again from the final layout and sign-off output of the current
+build, so that the tables can be renewed from a later run.
 
 Outline and pins
 ================
 
-.. list-table:: Outline (run 12)
+.. list-table:: Outline of release 1.1 (run 14)
    :header-rows: 1
 
    * - Item
@@ -25,19 +26,24 @@ Outline and pins
      - Size (um)
    * - die
      - 0, 0
-     - 1,891.20, 1,260.80
-     - 1,891.20 x 1,260.80
+     - 1,852.32, 1,234.88
+     - 1,852.32 x 1,234.88
    * - core
      - 33.12, 22.68
-     - 1,858.08, 1,239.84
-     - 1,824.96 x 1,217.16
+     - 1,819.20, 1,213.38
+     - 1,786.08 x 1,190.70
+
+Release 1.0 had a die of 1,891.20 x 1,260.80 um. Release 1.1 keeps the core's south-west
+corner, the SRAM columns and the strap heights, but its pins keep only their edges and order.
+They are spread over the shorter core, so most of them have moved, and only the AHB pins on
+the north edge and bit 0 of ``adc_data`` and ``trig_data`` stay where they were.
 
 Every signal pin touches the die edge. Pins on the south and north edges are Metal2 shapes of
 0.2 x 1.0 um, and pins on the east and west edges are Metal3 shapes of 1.0 x 0.2 um. Positions
 along the edge are pin centres, measured from the die's lower left corner (x on the south and
 north edges, y on the east and west edges).
 
-.. list-table:: Signal pins (run 12)
+.. list-table:: Signal pins (run 14)
    :header-rows: 1
 
    * - Pins
@@ -51,31 +57,31 @@ north edges, y on the east and west edges).
      - south
      - Metal2
      - 216
-     - 37.44 to 1,853.76
+     - 37.44 to 1,814.88
    * - ``clk``
      - in
      - south
      - Metal2
      - 1
-     - 944.16
+     - 924.96
    * - ``adc_strobe``
      - in
      - south
      - Metal2
      - 1
-     - 947.04
+     - 927.84
    * - ``trig_data``
      - out
      - east
      - Metal3
      - 252
-     - 25.20 to 1,237.32
+     - 25.20 to 1,210.86
    * - ``trig_strobe``
      - out
      - east
      - Metal3
      - 1
-     - 631.26
+     - 618.24
    * - ``ahb_hresp``, ``ahb_hreadyout``
      - out
      - north
@@ -118,31 +124,31 @@ north edges, y on the east and west edges).
      - west
      - Metal3
      - 8
-     - 54.60 to 1,143.66
+     - 54.18 to 1,119.30
    * - ``scan_out``
      - out
      - west
      - Metal3
      - 8
-     - 118.86 to 1,207.92
+     - 116.76 to 1,181.88
    * - ``rst_n``
      - in
      - west
      - Metal3
      - 1
-     - 567.00
+     - 555.24
    * - ``test_mode``
      - in
      - west
      - Metal3
      - 1
-     - 631.26
+     - 618.24
    * - ``scan_en``
      - in
      - west
      - Metal3
      - 1
-     - 695.52
+     - 680.82
 
 That makes 218 pins on the south edge, 253 on the east, 90 on the north and 19 on the west.
 Buses run in channel order (``adc_data`` channel 0 westmost, ``trig_data`` channel 0
@@ -157,7 +163,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across t
 from the west edge to the east edge, and VDD and VSS alternate with 31.8 um between
 neighbouring straps.
 
-.. list-table:: Supply straps on TopMetal2 (run 12)
+.. list-table:: Supply straps on TopMetal2 (run 14)
    :header-rows: 1
 
    * - Net
@@ -171,13 +177,13 @@ neighbouring straps.
      - 6.0
      - 75.6
      - 74.08 to 1,208.08
-     - 0 to 1,891.20
+     - 0 to 1,852.32
    * - VSS
      - 16
      - 6.0
      - 75.6
      - 36.28 to 1,170.28
-     - 0 to 1,891.20
+     - 0 to 1,852.32
 
 TopMetal2 is the top metal of the kit, so the chip grid cannot reach the straps from above. It
 must meet them at their ends on the west and east edges, with its own TopMetal2 lines at the
@@ -186,14 +192,15 @@ beside one of these 6 um straps for more than 50 um keeps 5 um from it (the kit'
 TM2.bR).
 
 Sign-off solved the static IR drop with every strap held at its supply over its whole length,
-as an ideal source, using the workload's power at the typical corner (47.6 mW at 1.2 V).
-Sign-off's current file lists every resistor of the solved grid with its two nodes. The current
-of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps below (the
-rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry no current
-in that solution. Each rail's straps add up to 39.66 mA, which is the 47.6 mW at 1.2 V. The
-south half of the block, with the lane front ends, draws most of it.
+as an ideal source, using the workload's power at the typical corner (35.7 mW at 1.2 V in
+run 14). Sign-off's current file lists every resistor of the solved grid with its two nodes.
+The current of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps
+below (the rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry
+no current in that solution. The VDD straps add up to 29.76 mA and the VSS straps to
+29.76 mA, which is 35.7 mW at 1.2 V. The south half of the block, with the lane front ends,
+draws most of it.
 
-.. list-table:: Current of each strap, workload at the typical corner (run 12)
+.. list-table:: Current of each strap, workload at the typical corner (run 14)
    :header-rows: 1
 
    * - VDD strap, y (um)
@@ -201,81 +208,81 @@ south half of the block, with the lane front ends, draws most of it.
      - VSS strap, y (um)
      - Current (mA)
    * - 74.08
-     - 1.471
+     - 1.330
      - 36.28
-     - 1.119
+     - 0.977
    * - 149.68
-     - 1.665
+     - 1.614
      - 111.88
-     - 1.145
+     - 1.138
    * - 225.28
-     - 2.685
+     - 2.523
      - 187.48
-     - 1.925
+     - 1.895
    * - 300.88
-     - 4.023
+     - 3.359
      - 263.08
-     - 3.221
+     - 2.934
    * - 376.48
-     - 4.528
+     - 3.431
      - 338.68
-     - 4.450
+     - 3.387
    * - 452.08
-     - 4.655
+     - 3.430
      - 414.28
-     - 4.617
+     - 3.448
    * - 527.68
-     - 4.957
+     - 3.620
      - 489.88
-     - 4.769
+     - 3.596
    * - 603.28
-     - 5.315
+     - 3.745
      - 565.48
-     - 5.102
+     - 3.938
    * - 678.88
-     - 3.259
+     - 2.032
      - 641.08
-     - 4.614
+     - 2.756
    * - 754.48
-     - 2.105
+     - 1.419
      - 716.68
-     - 2.698
+     - 1.714
    * - 830.08
-     - 1.420
+     - 0.957
      - 792.28
-     - 1.792
+     - 1.223
    * - 905.68
-     - 1.097
+     - 0.783
      - 867.88
-     - 1.196
+     - 0.872
    * - 981.28
-     - 0.853
+     - 0.506
      - 943.48
-     - 1.026
+     - 0.635
    * - 1,056.88
-     - 0.674
+     - 0.401
      - 1,019.08
-     - 0.806
+     - 0.440
    * - 1,132.48
-     - 0.517
+     - 0.336
      - 1,094.68
-     - 0.599
+     - 0.406
    * - 1,208.08
-     - 0.438
+     - 0.270
      - 1,170.28
-     - 0.582
+     - 0.397
    * - total
-     - 39.66
+     - 29.76
      - total
-     - 39.66
+     - 29.76
 
-Of the 2% static IR drop allowed per rail, the block uses 0.99 mV (0.082%) on VDD and 2.12 mV
-(0.177%) on VSS, measured from the TopMetal2 straps. That is 8.8% of the budget. The remaining
-1.823% (21.9 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
+Of the 2% static IR drop allowed per rail, the block uses 0.77 mV (0.065%) on VDD and 0.89 mV
+(0.075%) on VSS, measured from the TopMetal2 straps. That is 3.7% of the budget. The remaining
+1.925% (23.1 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
 strap ends must fit in it.
 
 Note that the block's share assumes an ideal strap. A strap fed only at its two ends adds the
-drop along its own length, estimated at up to 3.38 mV on VDD (strap at 603.28 um) and 3.17 mV
+drop along its own length, estimated at up to 2.29 mV on VDD (strap at 603.28 um) and 2.36 mV
 on VSS (strap at 565.48 um). The estimate holds each strap's via currents as sign-off found
 them on a 6 um line of 0.0145 ohm per square, and that drop also counts against the chip's
 share.
@@ -291,21 +298,21 @@ mean time whatever its gate depth (specification, section Clock tree). The inser
 sign-off's mean clock arrival over the registers of each clock (SRAMs and clock gates left
 out), each register taken midway between its early and late arrival.
 
-.. list-table:: Insertion delay, mean clock arrival at the registers (run 12, sign-off)
+.. list-table:: Insertion delay, mean clock arrival at the registers (run 14, sign-off)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ahb_hclk`` (ns)
    * - slow, 1.08 V, 125 C
-     - 3.078
-     - 0.859
+     - 3.649
+     - 0.924
    * - typical, 1.20 V, 25 C
-     - 1.931
-     - 0.549
+     - 2.241
+     - 0.572
    * - fast, 1.32 V, -40 C
-     - 1.288
-     - 0.366
+     - 1.452
+     - 0.376
 
 The port budgets of the specification (section Timing budget) count from this mean arrival and
 not from the clock pin. The SDC of each mode sets every port delay against the register whose
@@ -315,7 +322,7 @@ are clocked together with the block's registers. In a chip clock tree the block'
 is a sink with this insertion delay. Counted from the clock edge at the block's pin, the ports
 may change only in the following windows:
 
-.. list-table:: Port windows after the clock edge at the block's clock pin (run 12)
+.. list-table:: Port windows after the clock edge at the block's clock pin (run 14)
    :header-rows: 1
 
    * - Ports
@@ -327,27 +334,27 @@ may change only in the following windows:
    * - ``adc_data``, ``adc_strobe`` (in)
      - ``clk``
      - 3.3 / 0
-     - 3.08 to 6.38
-     - 1.93 to 5.23
-     - 1.29 to 4.59
+     - 3.65 to 6.95
+     - 2.24 to 5.54
+     - 1.45 to 4.75
    * - ``trig_data``, ``trig_strobe`` (out)
      - ``clk``
      - 4.2 / 0
-     - 3.08 to 7.19
-     - 1.93 to 6.05
-     - 1.29 to 5.40
+     - 3.65 to 7.77
+     - 2.24 to 6.36
+     - 1.45 to 5.57
    * - ``ahb_*`` inputs, ``ahb_hresetn`` included
      - ``ahb_hclk``
      - 9 / 0
-     - 0.86 to 9.86
-     - 0.55 to 9.55
-     - 0.37 to 9.37
+     - 0.92 to 9.92
+     - 0.57 to 9.57
+     - 0.38 to 9.38
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (out)
      - ``ahb_hclk``
      - 9 / 0
-     - 0.86 to 11.86
-     - 0.55 to 11.55
-     - 0.37 to 11.37
+     - 0.92 to 11.92
+     - 0.57 to 11.57
+     - 0.38 to 11.38
 
 An input may change from the insertion delay on until the maximum external delay after it, and
 must then hold until the next edge reaches the block's registers. An output changes from the
@@ -360,10 +367,11 @@ registers can break hold inside the block unless its own path delay covers the l
 synchronizer's first flop, with no hold check. In the ``shift`` mode every port has an
 external delay of 10 ns in the 40 ns period, on the clock of its side.
 
-The port registers sit close to the mean. At the slow corner each ``clk`` port register reaches
-its clock within 0.097 ns of the mean and each ``ahb_hclk`` port register within 0.032 ns,
-against the 0.5 ns and 0.6 ns that sign-off allows. The block's own timing of the ports
-includes these offsets (output setup slack +3.11 ns at the slow corner in run 12).
+The port registers sit close to the mean. In run 14, at the slow corner, each ``clk`` port
+register reached its clock within 0.128 ns of the mean and each ``ahb_hclk`` port register
+within 0.055 ns (``make clock-report``), against the 0.5 ns and 0.6 ns that sign-off allows.
+The block's own timing of the ports includes these offsets (``clk`` output setup slack
++2.59 ns at the slow corner in run 14, from the check of the views).
 
 Resets
 ======
@@ -405,7 +413,7 @@ Scan
 The design has full scan in eight chains, stitched after placement. Each chain runs on one
 clock and one edge, so it needs no lockup latch.
 
-.. list-table:: Scan chains (run 12, ``make scan-shift`` on the final netlist)
+.. list-table:: Scan chains (run 14, ``make scan-shift`` on the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -425,9 +433,9 @@ clock and one edge, so it needs no lockup latch.
      - 99
      - ``scan_in[7]``, ``scan_out[7]``
 
-For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In run 12
+For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In run 14
 every chain shifted in order at 40 ns on the final netlist, and the shift mode met setup with
-+23.59 ns at the slow corner and hold with +0.029 ns at the fast corner. ``scan_en`` is the TE
++23.29 ns at the slow corner and hold with +0.038 ns at the fast corner. ``scan_en`` is the TE
 input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
 ``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n`` drives the flops'
 resets directly. Capture (``scan_en`` low, ``test_mode`` high) is not timed as a mode of its
@@ -551,15 +559,15 @@ its reference registers from the latencies of the built tree. ``write_sdc`` then
 constraints as read, so the files hold plain SDC commands only (times in ns and loads in pF),
 and the views step fails if a written file calls anything else. Every port delay keeps the
 number of its budget (``-max 3.3`` on ``adc_data``, for example) and names the clock pin of its
-reference register with ``-reference_pin``. In run 12 these registers are
-``lanes[3].lane.sel_peak_armed$_DFFE_PN0P_`` for ``clk`` and ``bridge.access_wdata[25]$_DFF_P_``
-for ``ahb_hclk``, in both modes.
+reference register with ``-reference_pin``. In run 14 these registers are
+``lanes[2].lane.lane_config.slot[0].pedestal_word[2]$_DFF_PN0_`` for ``clk`` and
+``bridge.access_wdata[21]$_DFF_P_`` for ``ahb_hclk``, in both modes.
 
 We write the files at the slow corner because the port budgets are set for setup there, and
-sign-off's slow session picks the same two registers. At the typical and fast corners the
-flow's SDC picks other registers near the mean, so slacks timed at those corners with the
-handed-off files differ from those of the flow's SDC by up to 3.6 ps (typical) and 3.8 ps
-(fast) in run 12.
+sign-off's slow session picks the same two registers in run 14. At the typical and fast
+corners the flow's SDC picks other registers near the mean, so slacks timed at those corners
+with the handed-off files differ from those of the flow's SDC, by up to 3.6 ps (typical) and
+3.8 ps (fast) in run 12.
 
 The check of the views compares pin names and directions across the LEF, the Liberty files,
 the netlist and the GDS labels, and compares the Liberty arcs with timing on the layout, which

@@ -133,11 +133,28 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - 42,417 cells, 53.72%; power 40.2% and 8.4%; clock network 9.50 mW; port skew 0.187 ns; SIGNOFF PASS; utilization check fails
+   * - `14, first build <release-1.1.rst>`_
+     - the outline sized again, a clean clone of commit 71654ad
+     - GDS, full sign-off, own checks
+     - +0.074 / 0 (sign-off)
+     - +0.038 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 42,443 cells, 56.13%; SIGNOFF FAIL on one net's capacitance (321 fF of 300); every own check passes
+   * - `14, release 1.1 <release-1.1.rst>`_
+     - the second ECO round sizes up drivers over their limits, a clean clone of commit 88569c3
+     - GDS, full sign-off, own checks, views, ``--release``
+     - +0.074 / 0 (sign-off)
+     - +0.038 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 42,443 cells, 56.13%; power 39.7% and 8.1%; clock network 9.56 mW; port skew 0.193 ns; SIGNOFF PASS with the release bars
 
 Pictures are in img/, drawn with ``make picture``.
 
 Run 4 supersedes run 2 as the placement of record. Runs 7, 8 and 10 were trial builds in
 folders of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
 clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder. Run 12 is
-release 1.0's run, which the release run repeats from a clean clone. Run 13 is the run of
-record for the lean clock tree: its figures are in ``signoff.csv``.
+release 1.0's run, which the release run repeats from a clean clone. Run 13 is the lean clock
+tree on release 1.0's outline. Run 14 is release 1.1's build, made twice from clean clones, and
+the run of record: its figures are in ``signoff.csv``.
