@@ -87,8 +87,8 @@ min = 3.0
 figure = "bench_latency_cycles"
 max = 15
 
-# Outline fixed at RTL freeze: 56% utilization of the frozen design's routed cell and SRAM
-# area, 3:2 wide (die 1,891.20 x 1,260.80 um)
+# Outline: 3:2 wide, sized to 56% utilization of the routed cell and SRAM area. The die is at
+# most release 1.0's (1,891.20 x 1,260.80 um).
 [[goal]]
 figure = "die_area_um2"
 max = 2384500
