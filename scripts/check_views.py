@@ -13,15 +13,17 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from netlist import COMMENT, attributes, groups
-from views import (CONSTRAINTS_CORNER, CORNERS, DESIGN, MODES, POWER_CASES, SESSIONS, corner_files,
-                   foreign_commands, lef_statements, mode_file, view_name)
+from views import (CORNERS, DESIGN, MODES, POWER_CASES, SESSIONS, corner_files, foreign_commands, lef_statements,
+                   mode_file, sdc_name, view_name)
 
 TIMING_TCL = Path(__file__).resolve().with_name("views_timing.tcl")
 CONSTRAINTS_TCL = Path(__file__).resolve().with_name("views_constraints.tcl")
 LOAD_TCL = Path(__file__).resolve().with_name("views_load.tcl")
 TOLERANCE_NS = 0.005
-# Both SDC sessions time the same layout at the same corner, so their slacks can differ only where
-# write_sdc rounds a value to four decimals (0.05 ps at most). 1 ps covers the few values on a path.
+# Both SDC sessions time the same layout at the corner the handed-off SDC was written at, so their
+# slacks can differ only where write_sdc rounds a value to four decimals (0.05 ps at most). 1 ps
+# covers the few values on a path. A handed-off SDC timed at another corner would be off by the
+# clock arrivals of the reference registers that at_mean_arrival picks there instead.
 SDC_TOLERANCE_NS = 0.001
 INPUTS = ("adc_data[0]", "adc_data[108]", "adc_data[215]", "ahb_haddr[0]")
 OUTPUTS = ("trig_data[0]", "trig_data[126]", "trig_data[251]", "ahb_hrdata[0]", "ahb_hrdata[31]")
@@ -402,12 +404,30 @@ def time_layout(corner, args, ports, folder):
 
 
 # Mode SDCs
-# Each mode is timed twice at the corner its SDC was written at, on the final database with the
-# views' SPEF (views_constraints.tcl): once with the flow's SDC and once with the handed-off one.
+# Each mode is timed twice at every corner, on the final database with the views' SPEF of that
+# corner (views_constraints.tcl): once with the flow's SDC and once with the handed-off SDC of
+# that corner.
 
-def time_constraints(mode, side, sdc, args, folder):
-    environment = {**layout_inputs(args, CONSTRAINTS_CORNER), "SDC": str(sdc)}
-    return session(CONSTRAINTS_TCL, environment, folder / f"sdc_{mode}_{side}.log", f"{mode} SDC ({side})")
+def time_constraints(corner, mode, side, sdc, args, folder):
+    environment = {**layout_inputs(args, corner), "SDC": str(sdc)}
+    return session(CONSTRAINTS_TCL, environment, folder / f"sdc_{mode}_{side}_{corner}.log",
+                   f"{mode} SDC ({side}) at {corner}")
+
+
+def constraint_sessions(views, mode_sdcs):
+    """SDC of each constraints session by corner, mode and side, and the failures: the flow's SDC of
+    the mode, and the handed-off SDC of the mode at that corner, which must stand alone."""
+    sdcs, found = {}, []
+    for corner in CORNERS:
+        for mode, flow in mode_sdcs.items():
+            handed_off = views / sdc_name(mode, corner)
+            foreign = foreign_commands(handed_off.read_text())
+            if foreign:
+                found.append(f"{handed_off.name} does not stand alone: {', '.join(foreign[:6])}")
+                continue
+            sdcs[(corner, mode, "flow")] = flow
+            sdcs[(corner, mode, "handed-off")] = handed_off
+    return sdcs, found
 
 
 def read_slacks(text):
@@ -454,6 +474,28 @@ def compare_slacks(flow, handed_off):
     return sorted(rows, key=lambda row: (row[0] != "clock", row[1], row[2])), found
 
 
+def compare_corners(slacks, modes):
+    """compare_slacks at every corner for each mode, with the corner and mode ahead of each row; the
+    most apart figure of each corner and mode, None where it has none; and the failures. A corner
+    or mode without the slacks of both SDCs fails."""
+    rows, apart, found = [], {}, []
+    for corner in CORNERS:
+        for mode in modes:
+            flow, handed_off = slacks.get((corner, mode, "flow")), slacks.get((corner, mode, "handed-off"))
+            missing = [side for side, values in (("flow", flow), ("handed-off", handed_off)) if values is None]
+            if missing:
+                apart[(corner, mode)] = None
+                found.append(f"{mode} SDC at {corner}: no slacks with the {' or the '.join(missing)} SDC")
+                continue
+            mode_rows, failures = compare_slacks(flow, handed_off)
+            rows += [(corner, mode, *row) for row in mode_rows]
+            apart[(corner, mode)] = max((row[-1] for row in mode_rows), default=None)
+            found += [f"{mode} SDC at {corner}: {failure}" for failure in failures]
+            if not mode_rows:
+                found.append(f"{mode} SDC at {corner}: no slack common to both SDCs")
+    return rows, apart, found
+
+
 def tool_reads(tool, script, folder, name):
     """Failures of a tool reading a view alone: any warning or error counts."""
     log = folder / f"read_{name}.log"
@@ -470,9 +512,9 @@ def tool_reads(tool, script, folder, name):
 # Steps
 
 def required_files(views):
-    files = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", "models.txt", f"{DESIGN}_func.sdc",
-             f"{DESIGN}_shift.sdc", "power/summary.txt"]
+    files = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", "models.txt", "power/summary.txt"]
     files += [f"{view_name(corner)}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    files += [sdc_name(mode, corner) for mode in MODES for corner in CORNERS]
     files += [f"power/{case}/{name}" for case, run_name in POWER_CASES.items()
               for name in (f"{run_name}.vcd", "report.txt")]
     return [views / name for name in files]
@@ -507,16 +549,8 @@ def check(args, folder):
           f"{len(ports)} netlist port bits, {len(labels)} GDS labels")
 
     # Handed-off SDCs stand alone
-    standing, sdcs = [], {}
-    for mode in MODES:
-        handed_off = args.views / f"{DESIGN}_{mode}.sdc"
-        foreign = foreign_commands(handed_off.read_text())
-        if foreign:
-            found.append(f"{handed_off.name} does not stand alone: {', '.join(foreign[:6])}")
-            continue
-        standing.append(mode)
-        sdcs[(mode, "flow")] = args.mode_sdc[mode]
-        sdcs[(mode, "handed-off")] = handed_off
+    sdcs, failures = constraint_sessions(args.views, args.mode_sdc)
+    found += failures
 
     # Timing models against the layout, and the handed-off SDCs against the flow's
     references = {corner: reference_ports(model) for corner, model in models.items()}
@@ -540,15 +574,27 @@ def check(args, folder):
         lines += [f"{corner:<7} {name:<15} {clock:<9} {kind:<7} {edge:<5} {load:8.4f} {value:9.4f} {layout:9.4f} "
                   f"{1000 * (value - layout):8.1f}" for name, clock, kind, edge, load, value, layout in rows]
 
-    lines += ["", f"Worst slack at the {CONSTRAINTS_CORNER} corner with the flow's and the handed-off SDC",
-              f"{'mode':<6} {'figure':<6} {'name':<14} {'check':<13} {'count':>5} {'flow ns':>9} "
+    rows, apart, failures = compare_corners(slacks, MODES)
+    found += failures
+    lines += ["", "Worst slack at each corner with the flow's SDC and the handed-off SDC of that corner",
+              f"{'corner':<7} {'mode':<6} {'figure':<6} {'name':<14} {'check':<13} {'count':>5} {'flow ns':>9} "
               f"{'handed-off ns':>13} {'most apart ps':>13}"]
-    for mode in standing:
-        rows, failures = compare_slacks(slacks[(mode, "flow")], slacks[(mode, "handed-off")])
-        found += [f"{mode} SDC: {failure}" for failure in failures]
-        lines += [f"{mode:<6} {kind:<6} {name:<14} {check:<13} {count:5} {before:9.4f} {after:13.4f} "
-                  f"{1000 * apart:13.1f}" for kind, name, check, count, before, after, apart in rows]
-    return found, lines
+    lines += [f"{corner:<7} {mode:<6} {kind:<6} {name:<14} {check:<13} {count:5} {before:9.4f} {after:13.4f} "
+              f"{1000 * most:13.1f}" for corner, mode, kind, name, check, count, before, after, most in rows]
+    return found, lines, apart
+
+
+def sdc_lines(apart):
+    """One line for each corner and mode: the most apart slack of the handed-off SDC from the flow's."""
+    lines = []
+    for (corner, mode), most in apart.items():
+        head = f"{mode} SDC at {corner}: handed-off against the flow's,"
+        if most is None:
+            lines.append(f"{head} no figure")
+            continue
+        verdict = "within" if most <= SDC_TOLERANCE_NS else "beyond"
+        lines.append(f"{head} most apart {1000 * most:.1f} ps, {verdict} {1000 * SDC_TOLERANCE_NS:.0f} ps")
+    return lines
 
 
 def main():
@@ -575,19 +621,19 @@ def main():
     try:
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
-        found, lines = check(args, folder)
+        found, lines, apart = check(args, folder)
     except (CheckError, OSError, ValueError, subprocess.TimeoutExpired) as error:
         sys.exit(f"FAIL {error}")
-    report = "\n".join(lines + [f"FAIL {failure}" for failure in found])
+    report = "\n".join(lines + [""] + sdc_lines(apart) + [f"FAIL {failure}" for failure in found])
     (folder / "report.txt").write_text(report + "\n")
     print(report)
     print(f"models against the layout within {1000 * TOLERANCE_NS:.0f} ps, with no derate or uncertainty on "
           f"either side; handed-off SDCs against the flow's within {1000 * SDC_TOLERANCE_NS:.0f} ps at every port "
-          f"and clock; {time.monotonic() - started:.0f} s")
+          f"and clock, each at its own corner; {time.monotonic() - started:.0f} s")
     if found:
         sys.exit(1)
     print("PASS views agree on pins, the models on the layout's port timing, and the handed-off SDCs on the "
-          "flow's slacks")
+          "flow's slacks at every corner")
 
 
 if __name__ == "__main__":

@@ -7,8 +7,9 @@ from pathlib import Path
 import pytest
 
 import check_views
-from check_views import (CheckError, check_abstract, check_pins, compare, compare_slacks, read_figures, read_labels,
-                         read_layer_map, read_lef, read_model, read_ports, read_slacks, reference_ports)
+from check_views import (CheckError, check_abstract, check_pins, compare, compare_corners, compare_slacks,
+                         constraint_sessions, read_figures, read_labels, read_layer_map, read_lef, read_model, read_ports,
+                         read_slacks, reference_ports, required_files, sdc_lines)
 
 SCRIPT = Path(__file__).with_name("check_views.py")
 
@@ -421,6 +422,62 @@ def test_missing_or_unparsed_slacks_fail():
         read_slacks("\n".join(line for line in SLACKS.splitlines() if "slack clock" not in line))
 
 
+def corner_slacks(changed=None, dropped=None):
+    """Slacks of both SDCs in both modes at every corner, the same everywhere except the handed-off
+    SDC of one corner and mode given as changed text, and the dropped session left out."""
+    slacks = {}
+    for corner in ("slow", "typ", "fast"):
+        for mode in ("func", "shift"):
+            for side in ("flow", "handed-off"):
+                text = changed[1] if changed and changed[0] == (corner, mode) and side == "handed-off" else SLACKS
+                slacks[(corner, mode, side)] = read_slacks(text)
+    if dropped:
+        del slacks[dropped]
+    return slacks
+
+
+def test_handed_off_sdcs_agreeing_at_every_corner_pass():
+    rows, apart, faults = compare_corners(corner_slacks(), ("func", "shift"))
+    assert faults == []
+    assert list(apart) == [(corner, mode) for corner in ("slow", "typ", "fast") for mode in ("func", "shift")]
+    assert set(apart.values()) == {0.0}
+    assert {row[:2] for row in rows} == set(apart)
+    assert sdc_lines(apart)[2] == "func SDC at typ: handed-off against the flow's, most apart 0.0 ps, within 1 ps"
+    # 0.8 ps apart at fast is within the bound
+    within = SLACKS.replace("trig_data[0] setup 3.114457", "trig_data[0] setup 3.115257")
+    assert compare_corners(corner_slacks(changed=(("fast", "shift"), within)), ("func", "shift"))[2] == []
+
+
+@pytest.mark.parametrize("corner", ["typ", "fast"])
+def test_handed_off_sdc_beyond_the_bound_at_typ_or_fast_fails(corner):
+    # A reference register on clk 3.8 ps from the one the flow's SDC picks at that corner
+    later = SLACKS.replace("trig_data[0] setup 3.114457", "trig_data[0] setup 3.118257")
+    later = later.replace("clk output_setup 3.114457", "clk output_setup 3.118257")
+    _, apart, faults = compare_corners(corner_slacks(changed=((corner, "func"), later)), ("func", "shift"))
+    assert faults == [f"func SDC at {corner}: clock clk output_setup: flow SDC 3.1145 ns, handed-off 3.1183 ns",
+                      f"func SDC at {corner}: port trig_data[0] setup: flow SDC 3.1145 ns, handed-off 3.1183 ns"]
+    assert apart[(corner, "func")] == pytest.approx(0.0038)
+    assert [key for key, most in apart.items() if most != 0.0] == [(corner, "func")]
+    assert f"func SDC at {corner}: handed-off against the flow's, most apart 3.8 ps, beyond 1 ps" in sdc_lines(apart)
+
+
+@pytest.mark.parametrize("session, fault", [
+    (("typ", "shift", "handed-off"), "shift SDC at typ: no slacks with the handed-off SDC"),
+    (("fast", "func", "flow"), "func SDC at fast: no slacks with the flow SDC"),
+])
+def test_missing_corner_fails(session, fault):
+    rows, apart, faults = compare_corners(corner_slacks(dropped=session), ("func", "shift"))
+    assert faults == [fault]
+    assert apart[session[:2]] is None
+    assert not any(row[:2] == session[:2] for row in rows)
+    assert f"{session[1]} SDC at {session[0]}: handed-off against the flow's, no figure" in sdc_lines(apart)
+    # A mode left out of every corner fails at each of them
+    faults = compare_corners({key: value for key, value in corner_slacks().items() if key[1] != "shift"},
+                             ("func", "shift"))[2]
+    assert faults == [f"shift SDC at {corner}: no slacks with the flow or the handed-off SDC"
+                      for corner in ("slow", "typ", "fast")]
+
+
 def test_missing_view_fails(tmp_path):
     views = tmp_path / "views"
     views.mkdir()
@@ -433,5 +490,59 @@ def test_missing_view_fails(tmp_path):
     assert result.returncode != 0
     assert "FAIL missing" in result.stderr
     assert "ppr.gds" in result.stderr and "ppr_slow_1p08V_125C.lib" in result.stderr
-    assert "ppr_func.sdc" in result.stderr and str(tmp_path / "func.sdc") in result.stderr
-    assert "the shift SDC" in result.stderr
+    assert "ppr_func_slow_1p08V_125C.sdc" in result.stderr and "ppr_shift_fast_1p32V_m40C.sdc" in result.stderr
+    assert str(tmp_path / "func.sdc") in result.stderr and "the shift SDC" in result.stderr
+    # Liberty given for the slow corner alone
+    assert "ppr_typ_1p20V_25C.spef" in result.stderr and "ppr_fast_1p32V_m40C.lib" in result.stderr
+    assert ", typ, fast, the shift SDC" in result.stderr
+
+
+def check_command(tmp_path, views):
+    inputs = {name: tmp_path / name for name in ("6_final.odb", "tech.lef", "cells.lef", "views.sdc", "func.sdc",
+                                                 "shift.sdc", "map", "slow.lib", "typ.lib", "fast.lib")}
+    for file in inputs.values():
+        file.write_text("x\n")
+    return [sys.executable, SCRIPT, views, "--odb", inputs["6_final.odb"], "--tech-lef", inputs["tech.lef"], "--lef",
+            inputs["cells.lef"], *[argument for corner in ("slow", "typ", "fast")
+                                   for argument in ("--liberty", f"{corner}={inputs[corner + '.lib']}")],
+            "--sdc", inputs["views.sdc"], "--mode-sdc", f"func={inputs['func.sdc']}", "--mode-sdc",
+            f"shift={inputs['shift.sdc']}", "--layer-map", inputs["map"]]
+
+
+@pytest.mark.parametrize("left_out", ["ppr_func_typ_1p20V_25C.sdc", "ppr_shift_fast_1p32V_m40C.sdc"])
+def test_missing_corner_sdc_fails(tmp_path, left_out):
+    views = tmp_path / "views"
+    for file in required_files(views):
+        file.parent.mkdir(parents=True, exist_ok=True)
+        if file.name != left_out:
+            file.write_text("x\n")
+    result = subprocess.run(check_command(tmp_path, views), capture_output=True, text=True)
+    assert result.returncode != 0
+    assert result.stderr.strip() == f"FAIL missing {views / left_out}"
+
+
+HANDED_OFF_SDC = """current_design ppr
+create_clock -name clk -period 8.3166 [get_ports {clk}]
+set_input_delay 3.3000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {pedestal_word[2]$_DFF_PN0_/CLK}] [get_ports {adc_data[0]}]
+"""
+
+
+def test_each_corner_is_timed_with_its_own_handed_off_sdc(tmp_path):
+    for mode in ("func", "shift"):
+        for corner in ("slow", "typ", "fast"):
+            (tmp_path / f"ppr_{mode}_{check_views.CORNERS[corner][0]}.sdc").write_text(HANDED_OFF_SDC)
+    flow = {"func": tmp_path / "func.sdc", "shift": tmp_path / "shift.sdc"}
+    sdcs, faults = constraint_sessions(tmp_path, flow)
+    assert faults == []
+    assert len(sdcs) == 12
+    assert sdcs[("typ", "func", "flow")] == flow["func"]
+    assert sdcs[("typ", "func", "handed-off")] == tmp_path / "ppr_func_typ_1p20V_25C.sdc"
+    assert sdcs[("fast", "shift", "handed-off")] == tmp_path / "ppr_shift_fast_1p32V_m40C.sdc"
+    # A corner's SDC that calls the sign-off procedure is not timed, so its corner has no slacks
+    (tmp_path / "ppr_shift_fast_1p32V_m40C.sdc").write_text(HANDED_OFF_SDC + "set compute [at_mean_arrival clk]\n")
+    sdcs, faults = constraint_sessions(tmp_path, flow)
+    assert faults == ["ppr_shift_fast_1p32V_m40C.sdc does not stand alone: line 4: set, line 4: at_mean_arrival"]
+    assert [key for key in sdcs if key[:2] == ("fast", "shift")] == []
+    slacks = {key: read_slacks(SLACKS) for key in sdcs}
+    assert compare_corners(slacks, ("func", "shift"))[2] == [
+        "shift SDC at fast: no slacks with the flow or the handed-off SDC"]

@@ -1,10 +1,16 @@
 """The views script sums antenna areas, opens the obstructions at the pins and marks supply pins."""
 
+import subprocess
+import sys
+from pathlib import Path
+
 import pytest
 
 from check_views import check_abstract, read_lef, read_model
-from views import (ViewError, bit_ranges, cell_antennas, finish_abstract, finish_model, foreign_commands, layer_spacing,
-                   port_antennas, standalone)
+from views import (ViewError, bit_ranges, cell_antennas, finish_abstract, finish_model, foreign_commands, hand_off_sdcs,
+                   layer_spacing, port_antennas, standalone)
+
+SCRIPT = Path(__file__).with_name("views.py")
 
 CELLS = """MACRO sg13g2_buf_1
   PIN A
@@ -221,6 +227,45 @@ def test_sdc_that_sources_a_file_stops_the_views():
         standalone(sourced, "ppr_func.sdc")
 
 
+def written_sdcs(folder, left_out=None):
+    """The timer's SDC of each mode and corner, each naming its corner in its reference pin."""
+    folder.mkdir()
+    for mode in ("func", "shift"):
+        for corner in ("slow", "typ", "fast"):
+            if (mode, corner) != left_out:
+                (folder / f"{mode}_{corner}.sdc").write_text(WRITTEN_SDC.replace("lanes[3]", f"{corner}.lanes[3]"))
+    return folder
+
+
+def test_each_corner_hands_off_its_own_sdc(tmp_path):
+    out = tmp_path / "views"
+    out.mkdir()
+    names = hand_off_sdcs(written_sdcs(tmp_path / "logs"), out, ("func", "shift"))
+    assert names == ["ppr_func_slow_1p08V_125C.sdc", "ppr_func_typ_1p20V_25C.sdc", "ppr_func_fast_1p32V_m40C.sdc",
+                     "ppr_shift_slow_1p08V_125C.sdc", "ppr_shift_typ_1p20V_25C.sdc", "ppr_shift_fast_1p32V_m40C.sdc"]
+    assert sorted(path.name for path in out.iterdir()) == sorted(names)
+    assert "{typ.lanes[3].lane.sel_peak_armed" in (out / "ppr_shift_typ_1p20V_25C.sdc").read_text()
+    assert "{fast.lanes[3].lane.sel_peak_armed" in (out / "ppr_func_fast_1p32V_m40C.sdc").read_text()
+
+
+@pytest.mark.parametrize("left_out", [("func", "typ"), ("shift", "fast")])
+def test_missing_corner_sdc_stops_the_views(tmp_path, left_out):
+    out = tmp_path / "views"
+    out.mkdir()
+    with pytest.raises(ViewError, match=rf"^the timer wrote no SDC for {left_out[0]} at {left_out[1]}$"):
+        hand_off_sdcs(written_sdcs(tmp_path / "logs", left_out), out, ("func", "shift"))
+    assert list(out.iterdir()) == []
+
+
+def test_corner_sdc_that_sources_a_file_stops_the_views(tmp_path):
+    logs = written_sdcs(tmp_path / "logs")
+    (logs / "shift_fast.sdc").write_text("source /opt/signoff/sdc.tcl\n" + WRITTEN_SDC)
+    out = tmp_path / "views"
+    out.mkdir()
+    with pytest.raises(ViewError, match=r"ppr_shift_fast_1p32V_m40C.sdc does not stand alone: line 1: source"):
+        hand_off_sdcs(logs, out, ("func", "shift"))
+
+
 @pytest.mark.parametrize("line, found", [
     ("set compute [at_mean_arrival clk]", ["line 1: set", "line 1: at_mean_arrival"]),
     ("set_input_delay {*}$compute -max 3.3 [get_ports {adc_strobe}]", ["line 1: $compute"]),
@@ -231,3 +276,17 @@ def test_sdc_that_sources_a_file_stops_the_views():
 ])
 def test_tcl_beyond_sdc_is_found(line, found):
     assert foreign_commands(line) == found
+
+
+@pytest.mark.parametrize("left_out", ["typ", "fast"])
+def test_missing_corner_stops_the_views(tmp_path, left_out):
+    liberty = [argument for corner in ("slow", "typ", "fast") if corner != left_out
+               for argument in ("--liberty", f"{corner}={tmp_path / corner}.lib")]
+    result = subprocess.run([sys.executable, SCRIPT, "--results", tmp_path / "results", "--out", tmp_path / "views",
+                             "--power", tmp_path / "power", "--tech-lef", tmp_path / "tech.lef", "--lef",
+                             tmp_path / "cells.lef", *liberty, "--sdc", f"func={tmp_path / 'func.sdc'}", "--sdc",
+                             f"shift={tmp_path / 'shift.sdc'}", "--model-sdc", tmp_path / "views.sdc"],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert result.stderr.strip() == f"FAIL no Liberty or SDC given for {left_out}"
+    assert not (tmp_path / "views").exists()

@@ -20,19 +20,14 @@ MODEL_TCL = SCRIPTS / "views_model.tcl"
 CONSTRAINTS_TCL = SCRIPTS / "views_constraints.tcl"
 LOAD_TCL = SCRIPTS / "views_load.tcl"
 
-# Corner, the kit's name for it, and the flow's extraction at that corner
+# Corner, the kit's name for it, and the suffix of the flow's extraction at that corner
 CORNERS = {
-    "slow": ("slow_1p08V_125C", "5_eco_slow.spef"),
-    "typ": ("typ_1p20V_25C", "5_eco.spef"),
-    "fast": ("fast_1p32V_m40C", "5_eco_fast.spef"),
+    "slow": ("slow_1p08V_125C", "_slow.spef"),
+    "typ": ("typ_1p20V_25C", ".spef"),
+    "fast": ("fast_1p32V_m40C", "_fast.spef"),
 }
 MODES = ("func", "shift")
 SESSIONS = 4
-
-# The mode SDCs are written at the slow corner, where the port budgets meet setup. at_mean_arrival
-# names for each clock the register nearest the mean latency at the corner loaded, so this gives
-# the registers that sign-off's slow session names too.
-CONSTRAINTS_CORNER = "slow"
 POWER_CASES = {"full": "workload", "partial": "partial", "idle": "idle"}
 
 # The integrating design may route over the block only on TopMetal2, between the supply straps
@@ -133,6 +128,10 @@ def run(command, log, environment):
 
 def view_name(corner):
     return f"{DESIGN}_{CORNERS[corner][0]}"
+
+
+def sdc_name(mode, corner):
+    return f"{DESIGN}_{mode}_{CORNERS[corner][0]}.sdc"
 
 
 # LEF
@@ -423,6 +422,21 @@ def arc_report(models, inputs):
     return "\n".join(lines) + "\n"
 
 
+def hand_off_sdcs(written, out, modes):
+    """The SDC that the timer wrote for each mode and corner, under its hand-off name, if it stands alone."""
+    missing = [f"{mode} at {corner}" for mode in modes for corner in CORNERS
+               if not (written / f"{mode}_{corner}.sdc").is_file()]
+    if missing:
+        raise ViewError(f"the timer wrote no SDC for {', '.join(missing)}")
+    names = []
+    for mode in modes:
+        for corner in CORNERS:
+            name = sdc_name(mode, corner)
+            (out / name).write_text(standalone((written / f"{mode}_{corner}.sdc").read_text(), name))
+            names.append(name)
+    return names
+
+
 # Steps
 
 def check_inputs(args, libraries, spefs):
@@ -453,14 +467,16 @@ def clear(folder):
 
 def write_views(args):
     libraries = {corner: args.liberty[corner] for corner in CORNERS}
-    spefs = {corner: args.results / CORNERS[corner][1] for corner in CORNERS}
+    spefs = {corner: args.results / f"{args.extraction}{CORNERS[corner][1]}" for corner in CORNERS}
     check_inputs(args, libraries, spefs)
     clear(args.out)
     logs = args.out / "logs"
     common = {"TECH_LEF": str(args.tech_lef), "LEFS": " ".join(map(str, args.lef)),
               "ODB": str(args.results / "6_final.odb")}
 
-    # Timing models, mode SDCs and the raw abstract, each in a session of its own
+    # Timing models, mode SDCs and the raw abstract, each in a session of its own. Each mode's SDC is
+    # written once per corner, with that corner's libraries and extraction alone, because
+    # at_mean_arrival picks its reference registers from the clock latencies of the corner loaded.
     sessions = {"abstract": (ABSTRACT_TCL, {**common, "ABSTRACT": str(logs / "abstract.lef"),
                                             "CONNECTIONS": str(logs / "connections.tsv")})}
     for corner in CORNERS:
@@ -468,9 +484,10 @@ def write_views(args):
                                         "SPEF": str(spefs[corner]), "SDC": str(args.model_sdc),
                                         "LIBRARY": view_name(corner), "MODEL": str(logs / f"{corner}.lib")})
     for mode, source in args.sdc.items():
-        sessions[mode] = (CONSTRAINTS_TCL, {**common, "LIBERTY": " ".join(map(str, libraries[CONSTRAINTS_CORNER])),
-                                            "SPEF": str(spefs[CONSTRAINTS_CORNER]), "SDC": str(source),
-                                            "WRITTEN": str(logs / f"{mode}.sdc")})
+        for corner in CORNERS:
+            sessions[f"{mode}_{corner}"] = (CONSTRAINTS_TCL, {
+                **common, "LIBERTY": " ".join(map(str, libraries[corner])), "SPEF": str(spefs[corner]),
+                "SDC": str(source), "WRITTEN": str(logs / f"{mode}_{corner}.sdc")})
     with ThreadPoolExecutor(max_workers=SESSIONS) as pool:
         jobs = [pool.submit(run, ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
                             logs / f"{name}.log", environment) for name, (script, environment) in sessions.items()]
@@ -493,9 +510,7 @@ def write_views(args):
     (args.out / "models.txt").write_text(arc_report(models, inputs))
 
     # SDC
-    for mode in args.sdc:
-        name = f"{DESIGN}_{mode}.sdc"
-        (args.out / name).write_text(standalone((logs / f"{mode}.sdc").read_text(), name))
+    hand_off_sdcs(logs, args.out, args.sdc)
 
     # Layout, netlist, parasitics and power as they stand
     copies = {args.results / "6_final.gds": f"{DESIGN}.gds", args.results / "6_final.v": f"{DESIGN}.v"}
@@ -510,8 +525,8 @@ def write_views(args):
 
     contents = [f"{DESIGN}.lef  abstract written by write_abstract_lef, with antenna areas and obstructions added",
                 f"{DESIGN}_*.lib  timing models at each corner, see models.txt",
-                *[f"{DESIGN}_{mode}.sdc  {source} as write_sdc gives it on the final database at the "
-                  f"{CONSTRAINTS_CORNER} corner" for mode, source in args.sdc.items()],
+                *[f"{sdc_name(mode, corner)}  {source} as write_sdc gives it on the final database at the "
+                  f"{corner} corner" for mode, source in args.sdc.items() for corner in CORNERS],
                 "check/  report and logs of scripts/check_views.py"]
     contents += [f"{name}  copy of {source}" for source, name in copies.items()]
     (args.out / "contents.txt").write_text("\n".join(contents) + "\n")
@@ -538,6 +553,8 @@ def main():
     parser.add_argument("--results", type=Path, required=True, help="the flow's results folder")
     parser.add_argument("--out", type=Path, required=True, help="folder for the views")
     parser.add_argument("--power", type=Path, required=True, help="folder where the power script wrote its runs")
+    parser.add_argument("--extraction", default="5_eco",
+                        help="stem of the extraction files in the results folder, one for each corner")
     parser.add_argument("--tech-lef", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True, help="cell and macro LEF")
     parser.add_argument("--liberty", type=corner_files, action="append", required=True,
