@@ -22,7 +22,7 @@ DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
 .PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report clock-report scan-shift \
   gate-coverage cell-kinds formal power power-estimate current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
-  clean-flow picture FORCE
+  clean-flow picture eco-sources eco-synth eco-layout eco-paths FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -133,17 +133,18 @@ check-floorplan: $(RESULTS)/3_place.checked
 # database of a stage (REPORT_DB), through the flops' clear arcs
 REPORT_DB ?= $(RESULTS)/3_place.odb
 reset-paths:
-	WORK=$(WORK) ODB=$(REPORT_DB) PLATFORM_DIR=$(PLATFORM) SRAM_LEF=$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	mkdir -p $(CHECK_WORK)
+	WORK=$(CHECK_WORK) ODB=$(REPORT_DB) PLATFORM_DIR=$(PLATFORM) SRAM_LEF=$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	  SRAM_SLOW_LIB=$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
 	  SRAM_FAST_LIB=$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
-	  openroad -no_init -exit scripts/reset_paths.tcl > $(WORK)/reset_paths.log 2>&1 \
-	  || { grep -E '^(FAIL|max|min|reset)' $(WORK)/reset_paths.log; exit 1; }
-	grep -E '^(max|min|reset)' $(WORK)/reset_paths.log
+	  openroad -no_init -exit scripts/reset_paths.tcl > $(CHECK_WORK)/reset_paths.log 2>&1 \
+	  || { grep -E '^(FAIL|max|min|reset)' $(CHECK_WORK)/reset_paths.log; exit 1; }
+	grep -E '^(max|min|reset)' $(CHECK_WORK)/reset_paths.log
 
 # Four-state simulation in Icarus with the kit's SRAM and clock-gate models, in which no output
 # may be unknown after the resets
 reset-x:
-	PDK_ROOT=$(PDK_ROOT) python3 scripts/reset_x.py --out $(CURDIR)/build/reset_x
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/reset_x.py --out $(CHECK_WORK)/reset_x --design $(DESIGN_JSON)
 
 # Slack summary of a saved database in the functional mode
 timing-report:
@@ -168,11 +169,11 @@ clock-report:
 # Scan chains of a saved database (REPORT_DB), traced in its netlist and flushed in a
 # gate-level simulation at the shift period
 scan-shift:
-	python3 scripts/scan_shift.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CURDIR)/build/scan/shift
+	python3 scripts/scan_shift.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CHECK_WORK)/scan/shift
 
 # Share of flip-flops behind clock gates in a saved database (REPORT_DB)
 gate-coverage:
-	python3 scripts/gate_coverage.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CURDIR)/build/scan/coverage
+	python3 scripts/gate_coverage.py $(REPORT_DB) $(addprefix --liberty ,$(SLOW_LIBS)) --work $(CHECK_WORK)/scan/coverage
 
 # Instances of a saved database (REPORT_DB) by kind of cell
 cell-kinds:
@@ -202,23 +203,37 @@ picture:
 	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
 	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))
 
-# Full sign-off of the final layout: the command itself, then the project's own checks of what
-# it does not measure. Every check runs, and the target fails if any of them failed. RECORD=1
-# writes the run's figures to runs/signoff.csv, against which later runs are held.
+# Full sign-off of both levels: release 1.1's layout (ppr) and the ECO's (ppr_eco), each by the
+# command itself and then by the project's own checks of what it does not measure. Every check
+# runs, and the target fails if any of them failed. RECORD=1 writes each run's figures to
+# runs/signoff.csv, against which later runs are held. The own checks take the frozen layout
+# by default, and the ECO's with the settings in ECO_CHECKS.
 FINAL_DB = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = $(CURDIR)/build/signoff/ppr
+CHECK_RESULTS = $(RESULTS)
+CHECK_SPEF = 5_eco
+CHECK_WORK = $(CURDIR)/build
+BENCH_ROOT = $(CURDIR)
+DESIGN_JSON = design.json
 OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density tm2-spacing utilization
-signoff: final
+ECO_CHECKS = REPORT_DB=$(ECO_DB) FINAL_DB=$(ECO_DB) CHECK_RESULTS=$(ECO_RESULTS) CHECK_SPEF=6_extract \
+  CHECK_WORK=$(CURDIR)/build/eco SIGNOFF_OUT=$(CURDIR)/build/signoff/ppr_eco BENCH_ROOT=$(CURDIR)/$(ECO_SRC) \
+  DESIGN_JSON=$(ECO_SRC)/design.json
+signoff: final eco-layout
 	status=0; \
 	signoff run signoff/ppr.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory eco-sources || status=1; \
+	signoff run signoff/ppr_eco.toml $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # Power of the three bench cases on the routed database, over standard cells, with the
 # extraction of the routed design at each corner
 power:
-	python3 scripts/power.py --odb $(FINAL_DB) --netlist $(RESULTS)/6_final.v \
-	  --spef slow=$(RESULTS)/5_eco_slow.spef --spef typ=$(RESULTS)/5_eco.spef --work $(CURDIR)/build/power
+	python3 scripts/power.py --odb $(FINAL_DB) --netlist $(CHECK_RESULTS)/6_final.v \
+	  --spef slow=$(CHECK_RESULTS)/$(CHECK_SPEF)_slow.spef --spef typ=$(CHECK_RESULTS)/$(CHECK_SPEF).spef \
+	  --work $(CHECK_WORK)/power --bench $(BENCH_ROOT)/tb/ppr_tb.sv --cases $(BENCH_ROOT)/tests/cases
 
 # Quick power figures of an unrouted database (ESTIMATE_DB, the tree stage's by default), with
 # parasitics estimated from the placement: for judging a clock tree before routing it
@@ -238,7 +253,7 @@ current-density:
 
 # TopMetal2 spacing beside wide lines, on the final GDS
 tm2-spacing:
-	python3 scripts/tm2_spacing.py $(RESULTS)/6_final.gds
+	python3 scripts/tm2_spacing.py $(CHECK_RESULTS)/6_final.gds
 
 # Antenna ratios on the final GDS by a stricter copy of the kit's deck, made at run time. The
 # kit's deck lets a driver that only a higher metal joins protect the layers below it, which
@@ -261,19 +276,24 @@ antenna-strict:
 
 # Standard-cell and SRAM area over the core
 utilization:
-	python3 scripts/utilization.py $(FINAL_DB) --work $(CURDIR)/build/grid $(addprefix --lef ,$(LEFS))
+	python3 scripts/utilization.py $(FINAL_DB) --work $(CHECK_WORK)/grid $(addprefix --lef ,$(LEFS))
 
 # Figures of the integration notes, from the final layout and sign-off's output
 integration-figures:
 	python3 scripts/integration_figures.py --def $(RESULTS)/6_final.def --signoff $(SIGNOFF_OUT) \
 	  --limits signoff/ppr.limits.toml --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
 
-# Hand-off views of the final layout in build/views, then their check: pins across the views,
-# the timing models against timing on the layout, and timing with the handed-off SDCs against
-# timing with the flow's. SPEF and power come from the flow and from
-# `make power`, not from sign-off.
-VIEWS = $(CURDIR)/build/views
-VIEW_POWER = $(CURDIR)/build/power
+# Hand-off views of release 1.2, the ECO's layout, in VIEWS_OUT, then their check: pins across
+# the views, the timing models against timing on the layout, and timing with the handed-off
+# SDC of each corner against timing with the flow's at that corner. SPEF and power come from
+# the flow and from `make power` on the ECO's layout, not from sign-off. VIEWS_RESULTS,
+# VIEWS_EXTRACTION and VIEW_POWER point the same recipe at release 1.1's layout (the results of
+# variant base, 5_eco and build/power). The views and their check both take 6_final.odb from
+# VIEWS_RESULTS, so that they cannot be made from different databases.
+VIEWS_RESULTS ?= $(ECO_RESULTS)
+VIEWS_EXTRACTION ?= 6_extract
+VIEWS_OUT ?= $(CURDIR)/build/views
+VIEW_POWER ?= $(CURDIR)/build/eco/power
 TYP_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -281,15 +301,82 @@ FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEW_INPUTS = --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS)) \
   --liberty slow="$(SLOW_LIBS)" --liberty typ="$(TYP_LIBS)" --liberty fast="$(FAST_LIBS)"
 views:
-	python3 scripts/views.py --results $(RESULTS) --out $(VIEWS) --power $(VIEW_POWER) $(VIEW_INPUTS) \
+	python3 scripts/views.py --results $(VIEWS_RESULTS) --extraction $(VIEWS_EXTRACTION) --out $(VIEWS_OUT) \
+	  --power $(VIEW_POWER) $(VIEW_INPUTS) \
 	  --sdc func=flow/ppr_func.sdc --sdc shift=flow/ppr_shift.sdc --model-sdc flow/ppr_views.sdc
-	python3 scripts/check_views.py $(VIEWS) --odb $(FINAL_DB) $(VIEW_INPUTS) --sdc flow/ppr_views.sdc \
+	python3 scripts/check_views.py $(VIEWS_OUT) --odb $(VIEWS_RESULTS)/6_final.odb $(VIEW_INPUTS) --sdc flow/ppr_views.sdc \
 	  --mode-sdc func=flow/ppr_func.sdc --mode-sdc shift=flow/ppr_shift.sdc --layer-map $(PLATFORM)/sg13g2.map
 
-# Landing checks: tests, the early sign-off groups, and the flow through placement
+# Release 1.2: the inclusive peak threshold, as patches on a copy of the frozen sources. The
+# cases are written again by the patched model, and the copy has its own design description.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases --quiet
+	python3 eco/design.py design.json $(ECO_SRC) --out $(ECO_SRC)/design.json
+
+# The ECO, flow variant eco: a synthesis of the patched copy, which equivalence compares the
+# ECO's netlist with, and the edits on release 1.1's final database, routed, filled and
+# extracted at each corner
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/ppr/$(ECO_VARIANT)
+ECO_DB = $(ECO_RESULTS)/6_final.odb
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_VERILOG = VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(DESIGN_FILES))"
+ECO_SYNTH_INPUTS = $(SYNTH_INPUTS) $(ECO_PATCHES) eco/design.py
+ECO_STAGE_INPUTS = eco/peak_patch.py eco/peak_eco.tcl $(ROUTE_INPUTS) flow/fastroute.tcl flow/extract.tcl \
+  flow/spef_corners.py
+$(eval $(call content_stamp,eco_synth,$(ECO_SYNTH_INPUTS)))
+$(eval $(call content_stamp,eco_stage,$(ECO_STAGE_INPUTS)))
+eco-synth: $(ECO_RESULTS)/1_synth.odb
+eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb
+
+$(ECO_RESULTS)/1_synth.odb: $(STAMPS)/eco_synth.sha
+	$(MAKE) --no-print-directory eco-sources
+	$(ECO_ORFS) $(ECO_VERILOG) clean_synth
+	$(ECO_ORFS) $(ECO_VERILOG) synth
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco_stage.sha
+	mkdir -p $(ECO_RESULTS)
+	python3 eco/peak_patch.py $(RESULTS)/6_final.v --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --plan $(ECO_RESULTS)/peak_plan.json --tcl $(ECO_RESULTS)/peak_edits.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/peak_eco.tcl RUN_LOG_NAME_STEM=5_9_peak_eco ECO_START=../base/6_final \
+	  ECO_EDITS=$(ECO_RESULTS)/peak_edits.tcl
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_2_extract EXTRACT_ODB=6_final.odb \
+	  EXTRACT_SPEF=6_extract.spef
+	for corner in slow fast; do \
+	  python3 flow/spef_corners.py $(ECO_RESULTS)/6_extract.spef $$corner $(ECO_RESULTS)/6_extract_$$corner.spef || exit 1; \
+	done
+
+# Paths through each lane's peak decision and the worst setup paths, on release 1.1's layout
+# and on the ECO's, each with its own extraction
+eco-paths:
+	mkdir -p build/eco
+	for level in frozen eco; do \
+	  if [ $$level = frozen ]; then db=$(FINAL_DB); spef=$(RESULTS)/5_eco; else db=$(ECO_DB); spef=$(ECO_RESULTS)/6_extract; fi; \
+	  ODB=$$db SDC=flow/ppr_func.sdc SPEF_SLOW=$${spef}_slow.spef SPEF_FAST=$${spef}_fast.spef PLATFORM_DIR=$(PLATFORM) \
+	    SRAM_DIR=$(SRAM_VIEWS) openroad -no_init -exit eco/peak_paths.tcl > build/eco/paths_$$level.log 2>&1 \
+	    || { tail -5 build/eco/paths_$$level.log; exit 1; }; \
+	  echo "$$level:"; grep -E '^(lane|worst)' build/eco/paths_$$level.log; \
+	done
+
+# Landing checks: tests, the early sign-off groups of both levels, and the flow through placement
 ci:
 	python3 -m pytest -q tests scripts
 	signoff run signoff/ppr.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory eco-sources
+	python3 -m pytest -q $(ECO_SRC)/tests/test_model.py
+	signoff run signoff/ppr_eco.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan

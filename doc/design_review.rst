@@ -240,3 +240,107 @@ and sign-off rather than a reviewer. They are listed here with the same columns.
      - The second round sizes a signal driver over its capacitance or slew limit up within its
        family, in place, clock nets left alone (``flow/eco.tcl``).
      - run 14 (release 1.1 build): sign-off's electrical check
+
+Release 1.2's ECO of the inclusive peak threshold was reviewed before its layout was final, by
+a reviewer who had no part in its plan. The reviewer worked the cases through the
+specification's sections Peak rule, Test plan and ECO of release 1.2, the plan that
+``eco/peak_patch.py`` wrote for release 1.1's netlist, the path reports of both layouts
+(``make eco-paths``) and the partial output of a development sign-off of ``ppr_eco``. That
+sign-off and the ECO's path report were run on the first ECO database, routed before the
+stage dealt with the clock tree's non-default rules. None of the fixes below had been made at
+the time of the review. The fix columns give what was done afterwards, and the last column
+the run that shows it.
+
+These cases held. A peak exactly at the threshold, thresholds 0 and 16383, and an unarmed
+(crossing TAPS-1) and a just armed (crossing TAPS) crossing at equality are played in all 18
+channels by the threshold case of bench run ``vectors``, and the saturated peak at 16383 by
+the same case. In each lane the edited gate reaches exactly three endpoints in release 1.1's
+netlist, the peak flag register and the enables of the fraction and SRAM request clock gates,
+so ``lookup`` follows the new rule with the flag. In lanes 1, 3 and 5 the joined pin goes to a
+second input of the same gate that already reads the armed flag, so an unarmed crossing is
+still never a peak. With release 1.1's RTL planted in the patched copy, run ``vectors`` ends
+in BENCH FAIL with 106 errors, both in the older vectors case (channel 5 at its threshold) and
+in the threshold case, so the fault ``release_1_1_peak_rule`` catches the old rule. The ports,
+pins, pin order, outline, clock-tree cells and placement of the first ECO database pass
+sign-off's frozen check, and its equivalence, bench, gate-level and slack checks pass.
+
+.. list-table:: Release 1.2 ECO review
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Covered by
+   * - E1
+     - The first ECO database was routed without holding the other nets. Against release
+       1.1's final DEF, 344 of the nets that remain have new wiring, 302 of them with unchanged
+       pins, and 273 of those belong to the clock network (``clknet_*``, gated clocks and
+       ``clock_delay_*`` nets). Sign-off's frozen check counts 358 nets rerouted. The plan
+       says that only the 42 nets whose pins changed are routed again and that the clock tree
+       stays, and the path reports and the development sign-off rest on this database.
+     - high
+     - The router redraws those clock nets because it finds their non-default spacing broken
+       747 times in release 1.1's layout, where the kit's rules hold. Holding every other net
+       as special wiring left 7 violations that it could not clear and then crashed it
+       (signal 11 in its database update), and holding them by removing their guides left 747.
+       ``eco/peak_eco.tcl`` now routes with the rules' spacing at the kit's and restores the
+       wires under the rules wherever their shapes did not change. The layout, ``make
+       eco-paths`` and sign-off of ``ppr_eco`` were run again on the new database.
+     - release build of release 1.2: frozen check and ``eco/rerouted.py``
+   * - E2
+     - Sign-off counts a net whose wiring is gone as rerouted. The 18 nets that the edits
+       leave without pins therefore add to the 42 routed again, and the goal of at most 42
+       nets rerouted fails unless 18 of the 42, each with a pin added or removed, come back
+       with exactly their old wiring.
+     - medium
+     - The plan states both counts (60 in all), and the goal allows up to 66 for signal wires
+       that the router moves beside the new ones.
+     - release build of release 1.2: goals
+   * - E3
+     - The interface document tells software that wants release 1.1's behaviour to write the
+       threshold one higher. For a release 1.1 threshold of 16383 that is 16384, which the
+       14-bit register masks to 0. The model then reads back 0 and flags a rise from 0 to 1,
+       where release 1.1 flagged nothing.
+     - medium
+     - The interface document gives the rule for release 1.1 thresholds up to 16382 and
+       says that 16384 reads back as 0, and that release 1.2 cannot turn peak finding off by
+       the threshold.
+     - model test ``test_peak_at_threshold_16383`` of the patched copy
+   * - E4
+     - The section ECO of release 1.2 says that antenna repair may add diodes next to the
+       rerouted nets. The script stops with FLW-748 as soon as ``repair_antennas`` inserts a
+       diode, so no diode can stay in the layout.
+     - low
+     - The stage routes again after antenna repair, as the specification says.
+     - release build of release 1.2: antenna check
+   * - E5
+     - The timing budget of the decision says that the edits move the budget by no more than
+       a few picoseconds and that the equality branch is not the critical one. From the
+       threshold words it was. The worst paths to the request gates moved by +0.372 ns
+       (lane 2, +1.812 to +2.184 ns), +0.257 ns (lane 4) and +0.176 ns (lane 3), each from
+       another threshold bit, and lane 3's worst decision path moved from +0.252 to
+       +0.356 ns. The hold through the decision, given as at least +0.30 ns, is +0.298 ns on
+       the ECO layout (lane 4, flag register from the armed flag). These figures also include
+       the 302 extra reroutes of E1.
+     - low
+     - The section no longer predicts picoseconds. It says that the paths from the threshold
+       words gain slack, and the release record gives both layouts' figures side by side.
+     - ``make eco-paths`` on the release build
+   * - E6
+     - The test plan lists the threshold case at 16383 as exact, clamped and saturated, armed
+       and unarmed. Every event of the 16383 episode falls at crossing TAPS or later, so none
+       is unarmed.
+     - low
+     - The test plan now says which episodes hold unarmed crossings. The arming gate is the
+       same at every threshold.
+     - bench run ``vectors`` (threshold case)
+   * - E7
+     - ``eco/peak_patch.py`` checks only the peak flag register's input on fresh patterns,
+       while the gate that it edits also drives the enables of the fraction and SRAM request
+       clock gates. A plan that differed there would pass the script.
+     - low
+     - Left as it is. Sign-off's equivalence of the ECO netlist with a synthesis of the
+       patched RTL proves every register and gate enable.
+     - sign-off's equivalence

@@ -300,7 +300,8 @@ Channel c (0 to 17) has a block of six registers at 0x0400 + 0x20 x c:
      - RW
      - [13:0]
      - 0
-     - unsigned peak threshold
+     - unsigned peak threshold, which the filter output must reach (release 1.2) or exceed
+       (release 1.1)
    * - 0x10
      - SAT_T1
      - RW
@@ -313,6 +314,14 @@ Channel c (0 to 17) has a block of six registers at 0x0400 + 0x20 x c:
      - [11:0]
      - 0
      - threshold for x[s-2]
+
+The address and reset value of PEAK_THRESHOLD are the same in both releases, and only the
+comparison differs. Release 1.1 flags a peak when y[m] > PEAK_THRESHOLD, and release 1.2 when
+y[m] >= PEAK_THRESHOLD. Software that wants release 1.1's behaviour on release 1.2 writes the
+threshold one higher, which serves for release 1.1 thresholds up to 16382. A threshold of 16383
+turned peak finding off in release 1.1, whereas release 1.2 flags a rise to the clamped filter
+maximum, so peak finding can no longer be turned off by the threshold alone. Note that 16384
+does not fit the register and reads back as 0.
 
 Word w (0 to 511) of lane L's SRAM is at 0x4000 + 0x800 x L + 4 x w, read-write, 32 bits, with
 no reset.

@@ -326,18 +326,18 @@ def table(power, annotated, ratios, corners):
 # Steps
 
 def check_inputs(args, libraries):
-    files = [args.odb, args.netlist, *[spef for spef in args.spef.values() if spef != PLACEMENT], SDC, BENCH, POWER_TCL, args.platform / "lef/sg13g2_tech.lef",
+    files = [args.odb, args.netlist, *[spef for spef in args.spef.values() if spef != PLACEMENT], SDC, args.bench, POWER_TCL, args.platform / "lef/sg13g2_tech.lef",
              args.platform / "lef/sg13g2_stdcell.lef", args.sram_views / f"lef/{SRAM}.lef"]
-    files += [CASES / f"{bench_run}.{kind}.hex" for bench_run in RUNS.values() for kind in ("stim", "exp")]
+    files += [args.cases / f"{bench_run}.{kind}.hex" for bench_run in RUNS.values() for kind in ("stim", "exp")]
     files += [library for corner in libraries.values() for library in corner]
     missing = [str(path) for path in files if not Path(path).is_file()]
     if missing:
         raise PowerError(f"missing {', '.join(missing)}")
 
 
-def build_simulation(netlist_path, netlist, libraries, folder):
+def build_simulation(netlist_path, netlist, libraries, folder, bench):
     folder.mkdir(parents=True, exist_ok=True)
-    unheld = unheld_ports(BENCH.read_text(), netlist.buses)
+    unheld = unheld_ports(bench.read_text(), netlist.buses)
     if unheld:
         raise PowerError(f"the bench leaves netlist ports unconnected: {', '.join(unheld)}")
     text, originals = simulation_netlist(Path(netlist_path).read_text(), netlist.buses)
@@ -352,7 +352,7 @@ def build_simulation(netlist_path, netlist, libraries, folder):
         folder / "yosys.log", cwd=folder, env={**os.environ, "TMPDIR": "/tmp"})
     run(["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-j", "4", "--top-module", "power_bench",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-ZERODLY", "--x-initial", "unique",
-         "-Mdir", "obj", "tracing.vlt", "power_bench.sv", BENCH, "netlist.v", "cells.v", "models.v"],
+         "-Mdir", "obj", "tracing.vlt", "power_bench.sv", bench, "netlist.v", "cells.v", "models.v"],
         folder / "verilator.log", cwd=folder)
     return folder / "obj" / "Vpower_bench", originals
 
@@ -422,8 +422,10 @@ def main():
     pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--platform", type=Path, default=flow_home / "platforms/ihp-sg13g2")
     parser.add_argument("--sram-views", type=Path, default=pdk_root / "ihp-sg13g2/libs.ref/sg13g2_sram")
+    parser.add_argument("--bench", type=Path, default=BENCH, help="testbench, run from the project's root")
+    parser.add_argument("--cases", type=Path, default=CASES, help="folder of the bench's cases")
     args = parser.parse_args()
-    for name in ("odb", "netlist", "work", "platform", "sram_views"):
+    for name in ("odb", "netlist", "work", "platform", "sram_views", "bench", "cases"):
         setattr(args, name, getattr(args, name).resolve())
 
     started = time.monotonic()
@@ -446,7 +448,7 @@ def main():
         # Gate-level activity
         netlist = Netlist(args.netlist, read_liberty(libraries[JUDGED_CORNER]))
         program, originals = build_simulation(args.netlist, netlist, libraries[JUDGED_CORNER][:1],
-                                              args.work / "simulation")
+                                              args.work / "simulation", args.bench)
         activities = {}
         for case, bench_run in RUNS.items():
             window, activities[case] = simulate(program, bench_run, args.work / case, netlist, originals)

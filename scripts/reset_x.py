@@ -33,10 +33,12 @@ def main():
     parser.add_argument("--fault", choices=FAULTS, default="none",
                         help="leave one reset unasserted, for the check's own test")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "reset_x")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose sources are simulated, paths from the project's root")
     args = parser.parse_args()
 
     # Sources
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     sources = [ROOT / name for name in design["files"]]
     sources += [kit / name for name in SRAM_MODELS + CELL_MODELS]
