@@ -198,10 +198,10 @@ formal:
 	done
 
 # Picture of the placed layout, or of another stage's database given as PICTURE_DB, saved
-# as PICTURE
+# as PICTURE, with the instances that match the patterns in PICTURE_MARK ringed
 picture:
 	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
-	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS))
+	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS)) $(addprefix --mark ,$(PICTURE_MARK))
 
 # Full sign-off of both levels: release 1.1's layout (ppr) and the ECO's (ppr_eco), each by the
 # command itself and then by the project's own checks of what it does not measure. Every check

@@ -2,6 +2,7 @@
 """Render a placed or routed layout as a small PNG."""
 
 import argparse
+import fnmatch
 import os
 import subprocess
 
@@ -24,6 +25,8 @@ parser.add_argument("layout", help="placed or routed database (.odb) or DEF")
 parser.add_argument("png")
 parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell LEFs")
 parser.add_argument("--work", default="build/picture", help="folder for the DEF written from a database")
+parser.add_argument("--mark", action="append", default=[],
+                    help="instances to mark, as a name pattern (fnmatch), given once for each")
 args = parser.parse_args()
 
 # DEF from the database
@@ -41,6 +44,7 @@ lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = True
 lefdef.macro_resolution_mode = 1
+lefdef.produce_inst_names = True
 options = db.LoadLayoutOptions()
 options.lefdef_config = lefdef
 layout = db.Layout()
@@ -53,17 +57,21 @@ outline = layers["OUTLINE"]
 picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell("picture")
-die, srams, straps, pins = (picture.layer(number, 0) for number in range(1, 5))
+die, srams, straps, pins, marks = (picture.layer(number, 0) for number in range(1, 6))
 die_box = top.bbox_per_layer(outline)
 canvas.shapes(die).insert(die_box)
 
 # SRAMs and standard cells
 cells = db.Region()
+marked = []
 for instance in top.each_inst():
     box = instance.cell.bbox_per_layer(outline)
     if box.empty():
         continue
     box = box.transformed(instance.cplx_trans)
+    name = instance.property(1) or ""
+    if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.mark):
+        marked.append(box.center())
     if instance.cell.name.startswith(SRAM_PREFIX):
         canvas.shapes(srams).insert(box)
     elif not instance.cell.name.startswith(FILL_PREFIX):
@@ -100,6 +108,13 @@ for name, index in layers.items():
         for polygon in (db.Region(top.shapes(index)) & edge).each():
             canvas.shapes(pins).insert(db.Box(marker, marker).moved(db.Vector(polygon.bbox().center())))
 
+# Marked instances, each a ring a few pixels wide
+if args.mark and not marked:
+    raise SystemExit(f"no instance matches {', '.join(args.mark)}")
+for centre in marked:
+    ring = db.Region(db.Box(4 * marker, 4 * marker).moved(db.Vector(centre)))
+    canvas.shapes(marks).insert(ring - ring.sized(-marker))
+
 # View and colours, drawn in list order with the last on top
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -110,7 +125,8 @@ view.max_hier()
 view.clear_layers()
 styles = [(index, colour, colour, 0, 0) for index, colour in zip(level_layers, DENSITY_COLOURS)]
 styles += [(srams, 0xC9B6E4, 0x4B2A7B, 0, 2), (straps, 0xD98C00, 0xD98C00, 2, 0),
-           (die, 0xFFFFFF, 0x000000, 1, 2), (pins, 0xD62728, 0x8B0000, 0, 1)]
+           (die, 0xFFFFFF, 0x000000, 1, 2), (pins, 0xD62728, 0x8B0000, 0, 1),
+           (marks, 0x2CA02C, 0x145214, 0, 1)]
 for index, fill, frame, pattern, width in styles:
     node = lay.LayerPropertiesNode()
     node.source = "%d/0@1" % picture.get_info(index).layer
