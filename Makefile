@@ -255,9 +255,11 @@ current-density:
 tm2-spacing:
 	python3 scripts/tm2_spacing.py $(CHECK_RESULTS)/6_final.gds
 
-# Antenna ratios on the final GDS by a stricter copy of the kit's deck, made at run time. The
+# Antenna ratios on release 1.2's GDS (ANTENNA_GDS names another) by a stricter copy of the
+# kit's deck, made at run time. The
 # kit's deck lets a driver that only a higher metal joins protect the layers below it, which
 # the stricter copy does not. It took about 8 minutes on 3 threads.
+ANTENNA_GDS = $(ECO_RESULTS)/6_final.gds
 ANTENNA_DIR = $(CURDIR)/build/antenna
 ANTENNA_THREADS = 4
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -270,7 +272,7 @@ antenna-strict:
 	grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc
 	grep -q "script_dir = '$(KIT_DECKS)'" $(ANTENNA_DIR)/strict.drc
 	rm -f $(ANTENNA_DIR)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(RESULTS)/6_final.gds -rd topcell=ppr \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=ppr \
 	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd log=$(ANTENNA_DIR)/antenna.log -rd threads=$(ANTENNA_THREADS)
 	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb
 
@@ -278,10 +280,14 @@ antenna-strict:
 utilization:
 	python3 scripts/utilization.py $(FINAL_DB) --work $(CHECK_WORK)/grid $(addprefix --lef ,$(LEFS))
 
-# Figures of the integration notes, from the final layout and sign-off's output
+# Figures of the integration notes, from the final layout of release 1.2 (the ECO's) and its
+# sign-off's output, or from release 1.1's with INTEGRATION_LEVEL=ppr
+INTEGRATION_LEVEL = ppr_eco
 integration-figures:
-	python3 scripts/integration_figures.py --def $(RESULTS)/6_final.def --signoff $(SIGNOFF_OUT) \
-	  --limits signoff/ppr.limits.toml --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
+	python3 scripts/integration_figures.py \
+	  --def $(if $(filter ppr,$(INTEGRATION_LEVEL)),$(RESULTS),$(ECO_RESULTS))/6_final.def \
+	  --signoff $(CURDIR)/build/signoff/$(INTEGRATION_LEVEL) --limits signoff/$(INTEGRATION_LEVEL).limits.toml \
+	  --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
 
 # Hand-off views of release 1.2, the ECO's layout, in VIEWS_OUT, then their check: pins across
 # the views, the timing models against timing on the layout, and timing with the handed-off

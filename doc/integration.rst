@@ -8,16 +8,34 @@ signal pins on all four edges and its supply pins on TopMetal2. These notes give
 needs around it. The ports, registers and bus behaviour are in the interface document, and the
 function, timing budget and resets in the specification.
 
-Every figure here comes from run 14, the build of release 1.1 (commit 88569c3, final layout
-and sign-off of that run), except where the text names run 12 (release 1.0).
+Every figure here comes from the build of release 1.2 (commit c101b73), that is its final
+layout and its sign-off at level ``ppr_eco``, except where the text names release 1.0 or 1.1.
 ``make integration-figures`` prints the outline, pins, straps, strap currents, IR share, clock
-arrivals and port windows again from the final layout and sign-off output of the current
-build, so that the tables can be renewed from a later run.
+arrivals, reference registers and port windows again from release 1.2's final layout and
+sign-off output in the current build (``INTEGRATION_LEVEL=ppr`` gives release 1.1's), so that
+the tables can be renewed from a later run.
+
+Release 1.2
+===========
+
+Release 1.2 changes one rule of the function. A channel now flags a peak when the filter
+output reaches its PEAK_THRESHOLD (y[m] >= PEAK_THRESHOLD), where release 1.1 flagged it only
+above the threshold. The register keeps its address and reset value. Software that wants
+release 1.1's behaviour writes the threshold one higher, which serves for thresholds up to
+16382, and a threshold of 16383 no longer turns peak finding off (interface document, section
+Registers).
+
+The change was made as an ECO on release 1.1's routed layout. It removed 18 gates in the lane
+logic and routed 63 nets again, deleted nets included. The outline, the pins, the LEF abstract
+and the supply straps are those of release 1.1, and so are the clock tree and the placement of
+every remaining cell, so a floorplan made for release 1.1 holds. The netlist, GDS, SPEF,
+Liberty models and SDCs have changed, and the chip must take these views of release 1.2 again.
+The SDCs now come as one file per mode and corner (section Hand-off views).
 
 Outline and pins
 ================
 
-.. list-table:: Outline of release 1.1 (run 14)
+.. list-table:: Outline of release 1.2
    :header-rows: 1
 
    * - Item
@@ -33,17 +51,18 @@ Outline and pins
      - 1,819.20, 1,213.38
      - 1,786.08 x 1,190.70
 
-Release 1.0 had a die of 1,891.20 x 1,260.80 um. Release 1.1 keeps the core's south-west
-corner, the SRAM columns and the strap heights, but its pins keep only their edges and order.
-They are spread over the shorter core, so most of them have moved, and only the AHB pins on
-the north edge and bit 0 of ``adc_data`` and ``trig_data`` stay where they were.
+Release 1.0 had a die of 1,891.20 x 1,260.80 um. Release 1.1 kept the core's south-west
+corner, the SRAM columns and the strap heights, but its pins kept only their edges and order.
+They were spread over the shorter core, so most of them moved, and only the AHB pins on the
+north edge and bit 0 of ``adc_data`` and ``trig_data`` stayed where they were in release 1.0.
+Release 1.2 keeps release 1.1's outline and pins unchanged.
 
 Every signal pin touches the die edge. Pins on the south and north edges are Metal2 shapes of
 0.2 x 1.0 um, and pins on the east and west edges are Metal3 shapes of 1.0 x 0.2 um. Positions
 along the edge are pin centres, measured from the die's lower left corner (x on the south and
 north edges, y on the east and west edges).
 
-.. list-table:: Signal pins (run 14)
+.. list-table:: Signal pins (release 1.2)
    :header-rows: 1
 
    * - Pins
@@ -163,7 +182,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across t
 from the west edge to the east edge, and VDD and VSS alternate with 31.8 um between
 neighbouring straps.
 
-.. list-table:: Supply straps on TopMetal2 (run 14)
+.. list-table:: Supply straps on TopMetal2 (release 1.2)
    :header-rows: 1
 
    * - Net
@@ -191,16 +210,16 @@ same heights, and it must feed both ends of every strap. A chip TopMetal2 line t
 beside one of these 6 um straps for more than 50 um keeps 5 um from it (the kit's rule
 TM2.bR).
 
-Sign-off solved the static IR drop with every strap held at its supply over its whole length,
-as an ideal source, using the workload's power at the typical corner (35.7 mW at 1.2 V in
-run 14). Sign-off's current file lists every resistor of the solved grid with its two nodes.
-The current of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps
-below (the rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry
-no current in that solution. The VDD straps add up to 29.76 mA and the VSS straps to
-29.76 mA, which is 35.7 mW at 1.2 V. The south half of the block, with the lane front ends,
-draws most of it.
+Sign-off solved the static IR drop with every strap held at its supply over its whole length, as
+an ideal source, using the workload's power at the typical corner (35.7 mW at 1.2 V in release
+1.2). Sign-off's current file lists every resistor of the solved grid with its two nodes. The
+current of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps below
+(the rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry no
+current in that solution. The VDD straps add up to 29.76 mA and the VSS straps to 29.76 mA,
+which is 35.7 mW at 1.2 V. The south half of the block, with the lane front ends, draws most of
+it.
 
-.. list-table:: Current of each strap, workload at the typical corner (run 14)
+.. list-table:: Current of each strap, workload at the typical corner (release 1.2)
    :header-rows: 1
 
    * - VDD strap, y (um)
@@ -228,9 +247,9 @@ draws most of it.
      - 338.68
      - 3.387
    * - 452.08
-     - 3.430
+     - 3.429
      - 414.28
-     - 3.448
+     - 3.447
    * - 527.68
      - 3.620
      - 489.88
@@ -248,29 +267,29 @@ draws most of it.
      - 716.68
      - 1.714
    * - 830.08
-     - 0.957
+     - 0.958
      - 792.28
      - 1.223
    * - 905.68
-     - 0.783
+     - 0.784
      - 867.88
-     - 0.872
+     - 0.873
    * - 981.28
-     - 0.506
+     - 0.507
      - 943.48
      - 0.635
    * - 1,056.88
-     - 0.401
+     - 0.402
      - 1,019.08
-     - 0.440
+     - 0.441
    * - 1,132.48
-     - 0.336
+     - 0.337
      - 1,094.68
-     - 0.406
+     - 0.407
    * - 1,208.08
-     - 0.270
+     - 0.271
      - 1,170.28
-     - 0.397
+     - 0.398
    * - total
      - 29.76
      - total
@@ -298,7 +317,7 @@ mean time whatever its gate depth (specification, section Clock tree). The inser
 sign-off's mean clock arrival over the registers of each clock (SRAMs and clock gates left
 out), each register taken midway between its early and late arrival.
 
-.. list-table:: Insertion delay, mean clock arrival at the registers (run 14, sign-off)
+.. list-table:: Insertion delay, mean clock arrival at the registers (release 1.2, sign-off)
    :header-rows: 1
 
    * - Corner
@@ -311,18 +330,18 @@ out), each register taken midway between its early and late arrival.
      - 2.241
      - 0.572
    * - fast, 1.32 V, -40 C
-     - 1.452
+     - 1.451
      - 0.376
 
 The port budgets of the specification (section Timing budget) count from this mean arrival and
 not from the clock pin. The SDC of each mode sets every port delay against the register whose
-clock arrives nearest the mean (``at_mean_arrival``). The chip must therefore deliver ``clk``
-to the block's pin early by the insertion delay, so that the chip's ADC and trigger registers
-are clocked together with the block's registers. In a chip clock tree the block's ``clk`` pin
-is a sink with this insertion delay. Counted from the clock edge at the block's pin, the ports
-may change only in the following windows:
+clock arrives nearest the mean at the corner timed (``at_mean_arrival``). The chip must
+therefore deliver ``clk`` to the block's pin early by the insertion delay, so that the chip's
+ADC and trigger registers are clocked together with the block's registers. In a chip clock tree
+the block's ``clk`` pin is a sink with this insertion delay. Counted from the clock edge at the
+block's pin, the ports may change only in the following windows:
 
-.. list-table:: Port windows after the clock edge at the block's clock pin (run 14)
+.. list-table:: Port windows after the clock edge at the block's clock pin (release 1.2)
    :header-rows: 1
 
    * - Ports
@@ -367,11 +386,11 @@ registers can break hold inside the block unless its own path delay covers the l
 synchronizer's first flop, with no hold check. In the ``shift`` mode every port has an
 external delay of 10 ns in the 40 ns period, on the clock of its side.
 
-The port registers sit close to the mean. In run 14, at the slow corner, each ``clk`` port
-register reached its clock within 0.128 ns of the mean and each ``ahb_hclk`` port register
+The port registers sit close to the mean. In release 1.2, at the slow corner, each ``clk``
+port register reaches its clock within 0.128 ns of the mean and each ``ahb_hclk`` port register
 within 0.055 ns (``make clock-report``), against the 0.5 ns and 0.6 ns that sign-off allows.
 The block's own timing of the ports includes these offsets (``clk`` output setup slack
-+2.59 ns at the slow corner in run 14, from the check of the views).
++2.59 ns at the slow corner, from the check of the views).
 
 Resets
 ======
@@ -413,7 +432,7 @@ Scan
 The design has full scan in eight chains, stitched after placement. Each chain runs on one
 clock and one edge, so it needs no lockup latch.
 
-.. list-table:: Scan chains (run 14, ``make scan-shift`` on the final netlist)
+.. list-table:: Scan chains (release 1.2, ``make scan-shift`` on the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -433,10 +452,10 @@ clock and one edge, so it needs no lockup latch.
      - 99
      - ``scan_in[7]``, ``scan_out[7]``
 
-For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In run 14
-every chain shifted in order at 40 ns on the final netlist, and the shift mode met setup with
-+23.29 ns at the slow corner and hold with +0.038 ns at the fast corner. ``scan_en`` is the TE
-input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
+For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In release
+1.2 every chain shifts in order at 40 ns on the final netlist, and the shift mode meets setup
+with +23.29 ns at the slow corner and hold with +0.038 ns at the fast corner. ``scan_en`` is the
+TE input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
 ``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n`` drives the flops'
 resets directly. Capture (``scan_en`` low, ``test_mode`` high) is not timed as a mode of its
 own. In functional use ``scan_en`` and ``test_mode`` are held low, which the functional SDC
@@ -476,7 +495,7 @@ the supply pins, so the chip routes nothing over the block.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views of the final layout into ``build/views``.
+``make views`` builds the hand-off views of release 1.2's final layout into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -499,14 +518,16 @@ Hand-off views
        and a load would shift every clock to output arc, while the chip brings its own clock
        tree and loads.
    * - netlist and SPEF
-     - the scan-inserted netlist (``6_final.v``) with the flow's extraction at each corner:
-       ``5_eco_slow.spef`` (slow), ``5_eco.spef`` (typical) and ``5_eco_fast.spef`` (fast).
-       The kit's extraction rules are nominal only, so the slow and fast files are the typical
-       extraction with every capacitance scaled by 1.12 and 0.88, as sign-off scales its own,
-       and the resistance left nominal.
-   * - SDC
-     - the constraints of the ``func`` and ``shift`` modes, as the timer reads them on the final
-       database at the slow corner (``write_sdc``)
+     - the scan-inserted netlist after the ECO (``6_final.v``) with the flow's extraction of
+       the final database at each corner: ``6_extract_slow.spef`` (slow), ``6_extract.spef``
+       (typical) and ``6_extract_fast.spef`` (fast). The kit's extraction rules are nominal
+       only, so the slow and fast files are the typical extraction with every capacitance
+       scaled by 1.12 and 0.88, as sign-off scales its own, and the resistance left nominal.
+   * - SDC, one per mode and corner
+     - the constraints of the ``func`` and ``shift`` modes at each corner
+       (``ppr_func_slow_1p08V_125C.sdc``, ``ppr_shift_fast_1p32V_m40C.sdc`` and so on), as the
+       timer reads them on the final database with that corner's libraries and extraction
+       (``write_sdc``)
    * - power
      - the activity and the power report of each of the three runs of ``make power`` (full,
        partial and idle)
@@ -552,27 +573,50 @@ them out, so the chip must apply its own. The clock tree path arcs hold the inse
 count only where the chip propagates its clocks.
 
 The flow's SDCs place the port delays with ``at_mean_arrival``, which only the sign-off
-installation provides. The handed-off ``func`` and ``shift`` SDCs are therefore written by the
-timer instead. For each mode, OpenROAD reads the final database with the slow corner's
-libraries and extraction, marks the clock tree as built and reads the flow's SDC, which picks
-its reference registers from the latencies of the built tree. ``write_sdc`` then saves the
-constraints as read, so the files hold plain SDC commands only (times in ns and loads in pF),
-and the views step fails if a written file calls anything else. Every port delay keeps the
-number of its budget (``-max 3.3`` on ``adc_data``, for example) and names the clock pin of its
-reference register with ``-reference_pin``. In run 14 these registers are
-``lanes[2].lane.lane_config.slot[0].pedestal_word[2]$_DFF_PN0_`` for ``clk`` and
-``bridge.access_wdata[21]$_DFF_P_`` for ``ahb_hclk``, in both modes.
+installation provides. The handed-off SDCs are therefore written by the timer instead, in one
+OpenROAD session for each mode and corner. Each session reads the final database with only
+that corner's libraries and extraction, marks the clock tree as built and reads the flow's SDC
+of the mode, which picks its reference registers from the latencies of the built tree at that
+corner. ``write_sdc`` then saves the constraints as read, so the files hold plain SDC commands
+only (times in ns and loads in pF), and the views step fails if a written file calls anything
+else. Every port delay keeps the number of its budget (``-max 3.3`` on ``adc_data``, for
+example) and names the clock pin of its reference register with ``-reference_pin``. Both modes
+name the same registers at a corner, and sign-off's session of that corner picks them too.
 
-We write the files at the slow corner because the port budgets are set for setup there, and
-sign-off's slow session picks the same two registers in run 14. At the typical and fast
-corners the flow's SDC picks other registers near the mean, so slacks timed at those corners
-with the handed-off files differ from those of the flow's SDC, by up to 3.6 ps (typical) and
-3.8 ps (fast) in run 12.
+.. list-table:: Reference registers of the port delays and the SDCs of each corner (release 1.2)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``
+     - ``ahb_hclk``
+     - SDCs
+   * - slow, 1.08 V, 125 C
+     - ``lanes[4].lane.saturation.sel_sample[1]$_DFF_PN0_``
+     - ``bridge.access_wdata[21]$_DFF_P_``
+     - ``ppr_func_slow_1p08V_125C.sdc``, ``ppr_shift_slow_1p08V_125C.sdc``
+   * - typical, 1.20 V, 25 C
+     - ``lanes[5].word[1]$_DFF_PN0_``
+     - ``bridge.access_wdata[19]$_DFF_P_``
+     - ``ppr_func_typ_1p20V_25C.sdc``, ``ppr_shift_typ_1p20V_25C.sdc``
+   * - fast, 1.32 V, -40 C
+     - ``lanes[3].lane.fir.sel_difference[1]$_DFF_PN0_``
+     - ``bridge.access_wdata[4]$_DFF_P_``
+     - ``ppr_func_fast_1p32V_m40C.sdc``, ``ppr_shift_fast_1p32V_m40C.sdc``
+
+The chip must time each corner with the SDCs written for it. The port budgets count from the
+clock at the reference register, and each corner's tree has its own register nearest the
+mean, so a file timed at another corner shifts the port delays by the difference between the
+two registers' arrivals there. Release 1.1's SDCs were written at the slow corner only, and on
+its layout these files timed at the typical and fast corners gave slacks up to 3.8 ps and
+19.7 ps away from the flow's SDC. The ``clk`` registers have also changed since release 1.1 (at the slow
+corner it was ``lanes[2].lane.lane_config.slot[0].pedestal_word[2]$_DFF_PN0_``), so the SDCs
+must be taken again with the netlist.
 
 The check of the views compares pin names and directions across the LEF, the Liberty files,
 the netlist and the GDS labels, and compares the Liberty arcs with timing on the layout, which
-must agree within 5 ps. It also times each mode at the slow corner on the final database and
-its extraction twice, once with the flow's SDC and once with the handed-off one. The worst
-setup and hold slack through every port and the worst slack of every check (setup, hold,
-recovery, removal and output checks) on each clock must agree within 1 ps, which is well above
-the rounding of ``write_sdc`` to 0.1 ps.
+must agree within 5 ps. It also times each mode at every corner on the final database and that
+corner's extraction twice, once with the flow's SDC and once with the handed-off SDC of that
+corner. The worst setup and hold slack through every port and the worst slack of every check
+(setup, hold, recovery, removal and output checks) on each clock must agree within 1 ps, which
+is well above the rounding of ``write_sdc`` to 0.1 ps, and a corner without both sets of slacks
+fails. On release 1.2 all six files agree with the flow's SDCs to 0.0 ps.

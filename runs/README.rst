@@ -149,6 +149,22 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - 42,443 cells, 56.13%; power 39.7% and 8.1%; clock network 9.56 mW; port skew 0.193 ns; SIGNOFF PASS with the release bars
+   * - `15, first ECO layout <release-1.2.rst>`_
+     - the ECO of the inclusive threshold on run 14's database, plain incremental routing
+     - ECO stage, GDS, full sign-off of ``ppr_eco``
+     - +0.075 / 0 (sign-off)
+     - +0.038 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 18 gates removed; SIGNOFF FAIL on the goals alone: 358 nets rerouted, 273 of them clock nets
+   * - `15, release 1.2 <release-1.2.rst>`_
+     - the ECO stage routing at the kit's spacing under the clock rules, a clean clone of commit c101b73
+     - release 1.1 rebuilt, ECO stage, GDS, full sign-off of both levels, own checks, views, ``--release``
+     - +0.074 / 0 (sign-off)
+     - +0.038 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 42,425 cells, 56.12%; power 39.7% and 8.1%; clock network 9.56 mW; 63 nets rerouted; SIGNOFF PASS on ``ppr`` and ``ppr_eco``
 
 Pictures are in img/, drawn with ``make picture``.
 
@@ -156,5 +172,7 @@ Run 4 supersedes run 2 as the placement of record. Runs 7, 8 and 10 were trial b
 folders of their own, judged with ``signoff run signoff/ppr.toml -D flow=FOLDER --only
 clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder. Run 12 is
 release 1.0's run, which the release run repeats from a clean clone. Run 13 is the lean clock
-tree on release 1.0's outline. Run 14 is release 1.1's build, made twice from clean clones, and
-the run of record: its figures are in ``signoff.csv``.
+tree on release 1.0's outline. Run 14 is release 1.1's build, made twice from clean clones.
+Run 15 is release 1.2's: the ECO on run 14's layout, first as a development run and then in a
+clean clone that rebuilt release 1.1 as well. It is the run of record for both levels: its
+figures are in ``signoff.csv`` (``ppr`` unchanged from run 14, ``ppr_eco`` new).
