@@ -286,7 +286,20 @@ with the timing models within 0.5 ps of the layout. Before the views wrote an SD
 corner, release 1.1's handed-off SDCs, written at the slow corner, stood 3.8 ps (typical) and
 19.7 ps (fast) from the flow's when timed at those corners.
 
-RELEASE_LINES
+``signoff run signoff/ppr_eco.toml --release`` in the same clone, after ``make views``
+(about 15 minutes):
+
+::
+
+    PASS  drc          3 of 3 items passed, 544 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 58 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ppr_eco: 32 passed; not applicable: rebuilt, levels
+
+The extra rules that the release run leaves out ran in ``make signoff``'s full DRC (4,092 s)
+on the same GDS, which passed.
 
 Not checked
 ===========

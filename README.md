@@ -17,7 +17,8 @@ rings mark the six sites where the ECO of release 1.2 removed gates, one in each
 
 ## Targets and results
 
-The RTL is frozen at TAPS = 4 (sources of commit e3f70ea). The design is flat, so flat timing
+The RTL is frozen at TAPS = 4 (sources of commit e3f70ea); release 1.2's one RTL change is a
+patch in `eco/` on a copy of those sources. The design is flat, so flat timing
 is sign-off's own and no separate flat analysis exists. Runs are recorded in
 [runs/](runs/README.rst).
 
@@ -34,10 +35,13 @@ in a clean clone beside the locked limits with an empty build folder, on 8 threa
 final` gave release 1.1's final DEF and netlist byte for byte, then `make signoff RECORD=1`
 (150 minutes) built the ECO and gave SIGNOFF PASS on level `ppr` (29 checks) and on level
 `ppr_eco` (31 checks, the frozen check, the plan's goals and the fault that plants release
-1.1's rule among them), with every project check passing on both layouts. `make views` and
-`signoff run signoff/ppr_eco.toml --release` on that build are in
+1.1's rule among them), with every project check passing on both layouts. `make views` then
+passed, with every corner's handed-off SDC 0.0 ps from the flow's and the models within 0.5 ps
+of the layout, and `signoff run signoff/ppr_eco.toml --release` gave SIGNOFF PASS with 32
+checks. The figures below are that build's, and the run is recorded in
 [runs/release-1.2.rst](runs/release-1.2.rst). The later commits change the layout picture
-script, documents and records only.
+script, make's defaults for the integration figures and the strict antenna deck (release
+1.2's layout), documents and records only.
 
 **Release 1.1 is commit 88569c3** (run 14): the lean clock tree of the specification's section
 Clock tree, on an outline sized again to 56% for it (die 1,852.32 x 1,234.88 um, where release
