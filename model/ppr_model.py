@@ -126,7 +126,7 @@ def fir(differences, coefficients, shift):
 
 
 def peak_decision(y_before, y_now, y_after, threshold, armed=True):
-    return bool(armed and y_now > y_before and y_now >= y_after and y_now > threshold)
+    return bool(armed and y_now > y_before and y_now >= y_after and y_now >= threshold)
 
 
 def saturation_detection(x_now, x_previous, x_before, t1, t2, armed=True):

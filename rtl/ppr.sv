@@ -72,6 +72,7 @@ module ppr
   logic [LANES-1:0] config_write;
   logic [1:0] config_slot;
   logic [2:0] config_index;
+  logic [SLOTS*CONFIG_WORDS-1:0] config_word_select;
   logic [31:0] config_wdata;
   logic [LANES-1:0][31:0] config_rdata;
   logic [LANES-1:0] table_request;
@@ -221,6 +222,7 @@ module ppr
       .config_write  (config_write[i]),
       .config_slot   (config_slot),
       .config_index  (config_index),
+      .config_word_select (config_word_select),
       .config_wdata  (config_wdata),
       .config_rdata  (config_rdata[i]),
       .table_request (table_request[i]),
@@ -328,6 +330,7 @@ module ppr
     .config_write    (config_write),
     .config_slot     (config_slot),
     .config_index    (config_index),
+    .config_word_select   (config_word_select),
     .config_wdata    (config_wdata),
     .config_rdata    (config_rdata),
     .table_request   (table_request),

@@ -8,6 +8,7 @@ module ppr_lane_config
   input  logic                               config_write,
   input  logic [1:0]                         config_slot,
   input  logic [2:0]                         config_index,
+  input  logic [SLOTS*CONFIG_WORDS-1:0]      config_word_select,
   input  logic [31:0]                        config_wdata,
   output logic [31:0]                        config_rdata,
   output logic [SLOTS-1:0][SAMPLE_BITS-1:0]  pedestal,
@@ -18,7 +19,7 @@ module ppr_lane_config
   output logic [SLOTS-1:0][SAMPLE_BITS-1:0]  saturation_t2
 );
 
-  localparam int WORDS = 6;
+  localparam int WORDS = CONFIG_WORDS;
   localparam logic [2:0] PEDESTAL = 3'd0;
   localparam logic [2:0] COEFF = 3'd1;
   localparam logic [2:0] SHIFT = 3'd2;
@@ -39,7 +40,7 @@ module ppr_lane_config
 
     // Word clock gates
     for (genvar i = 0; i < WORDS; i++) begin : word
-      assign word_write[i] = config_write && config_slot == 2'(p) && config_index == 3'(i);
+      assign word_write[i] = config_write && config_word_select[p*WORDS+i];
       assign word_enable[i] = word_write[i] || (3'(i) == PEAK_THRESHOLD && !rst_n);
 
       ppr_clock_gate gate (

@@ -6,6 +6,7 @@ package ppr_pkg;
   parameter int LANES = 6;
   parameter int SLOTS = 3;
   parameter int CHANNELS = LANES * SLOTS;
+  parameter int CONFIG_WORDS = 6;
 
   parameter int SAMPLE_BITS = 12;
   parameter int FILTER_BITS = 14;

@@ -25,6 +25,7 @@ module ppr_regs
   output logic [LANES-1:0]       config_write,
   output logic [1:0]             config_slot,
   output logic [2:0]             config_index,
+  output logic [SLOTS*CONFIG_WORDS-1:0] config_word_select,
   output logic [31:0]            config_wdata,
   input  logic [LANES-1:0][31:0] config_rdata,
   // lane tables
@@ -74,6 +75,11 @@ module ppr_regs
   logic [31:0] table_rdata_selected;
   logic access_error;
 
+  logic [1:0] access_config_slot;
+  logic [LANES-1:0] access_config_write;
+  logic [SLOTS*CONFIG_WORDS-1:0] access_config_word;
+  logic [LANES-1:0] config_write_held;
+
   logic early_strobe;
   logic [31:0] crossing_count;
   logic count_clk;
@@ -91,6 +97,34 @@ module ppr_regs
   always_ff @(posedge capture_clk) begin
     write <= access_write;
     address <= access_address;
+  end
+
+  // A configuration write is decoded from the held transfer as it is captured, into a write
+  // flag per lane and a one-hot select of slot and word, so that each configuration word's
+  // gate enable is the captured flag, a lane flag and a select bit. The lean clock tree clocks
+  // those gates up to 2 ns before their registers, and decoding the channel from the captured
+  // address left the enables 0.074 ns of setup margin at the slow corner in release 1.1's
+  // layout. These registers follow the address, without a reset, and are read only through
+  // captured. A word index past the last selects nothing.
+  always_comb begin
+    access_config_slot = '0;
+    access_config_write = '0;
+    access_config_word = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (access_address[7:3] == 5'(c)) begin
+        access_config_slot = 2'(c % SLOTS);
+        access_config_write[c / SLOTS] = access_write & (access_address[12:8] == 5'b00001);
+        for (int i = 0; i < CONFIG_WORDS; i++) begin
+          access_config_word[(c % SLOTS) * CONFIG_WORDS + i] = access_address[2:0] == 3'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge capture_clk) begin
+    config_slot <= access_config_slot;
+    config_word_select <= access_config_word;
+    config_write_held <= access_config_write;
   end
 
   always_ff @(posedge capture_clk or negedge rst_n) begin
@@ -133,12 +167,10 @@ module ppr_regs
   always_comb begin
     channel_valid = 1'b0;
     channel_lane = '0;
-    config_slot = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (channel == 5'(c)) begin
         channel_valid = 1'b1;
         channel_lane = 3'(c / SLOTS);
-        config_slot = 2'(c % SLOTS);
       end
     end
   end
@@ -196,7 +228,7 @@ module ppr_regs
   end
 
   // Lane ports
-  assign config_write = config_select & {LANES{captured & write & ~access_error}};
+  assign config_write = config_write_held & {LANES{captured}};
   assign config_index = address[2:0];
   assign config_wdata = wdata;
 

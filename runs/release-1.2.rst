@@ -13,6 +13,15 @@ of flow variant ``eco``) and signed off both levels, ``make views`` and ``signof
 signoff/ppr_eco.toml --release``. The later commits change the layout picture script,
 documents and records only.
 
+The ECO changed the base layers as well as the metal. It removed 18 logic cells and filled their
+sites with 50 fill cells, so diffusion, poly and contacts differ from release 1.1 at six sites,
+and release 1.2 needs a full mask set. Release 1.1 had no spare cells, so no fix of that kind
+could have been made in the metal layers alone. Release 2.0 carries spare cells for that.
+
+Release 1.2 is rebuilt from its own commit. Its ECO scripts, patches, level ``ppr_eco`` and make
+targets left the main line with release 2.0, whose sources hold the new rule, and the limits of
+level ``ppr_eco`` stay for the next metal-only ECO.
+
 The ECO
 =======
 

@@ -74,8 +74,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
-# The project's own goal for release 1.1: the clock network's power for the workload at the
+# The project's own goal from release 1.1: the clock network's power for the workload at the
 # typical corner, down from 21.5 mW in release 1.0
 [[goal]]
 figure = "clock_power_mw"
 max = 15.0
+
+# Release 2.0: release 1.1's die (1,852.32 x 1,234.88 um), below the limits' release 1.0 bound
+[[goal]]
+figure = "die_area_um2"
+max = 2287400
+
+# Release 2.0: setup margin at the slow corner, which the configuration gates' enables held to
+# +0.074 ns in releases 1.1 and 1.2
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+# The exclusive peak threshold of release 1.1 (y[m] > PEAK_THRESHOLD), planted back. The bench's
+# threshold case must fail on it.
+[[fault]]
+patch = "tests/faults/exclusive_peak_threshold.patch"
+fails = "bench:run/test=vectors"
