@@ -22,7 +22,7 @@ DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
 .PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report clock-report scan-shift \
   gate-coverage cell-kinds formal power power-estimate current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
-  clean-flow picture eco-sources eco-synth eco-layout eco-paths FORCE
+  clean-flow picture spares config-paths FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -38,7 +38,8 @@ endef
 SYNTH_INPUTS = $(RTL) design.json $(DESIGN_SETTINGS) flow/synthesis.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/place.mk flow/scan_stitch.tcl flow/test_controls.tcl flow/connect_supplies.tcl
+PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/tie_share.tcl flow/spares.tcl flow/spare_plan.json \
+  flow/scan_stitch.tcl flow/test_controls.tcl flow/connect_supplies.tcl
 CHECK_INPUTS = flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/clock_common.tcl flow/clock_balance.tcl flow/clock_fanout.tcl \
   flow/clock_leaves.tcl flow/clock_sizing.tcl flow/clock_enables.tcl flow/sram_antenna.tcl
@@ -166,6 +167,16 @@ clock-report:
 	  grep -E '^(corner|clock [a-z]+:|hold)' $(WORK)/clock_report_$$corner.log; \
 	done
 
+# Setup into every configuration word's gate enable and the design's three worst setup paths,
+# on the final database (CONFIG_DB) with its slow extraction (CONFIG_SPEF)
+CONFIG_DB ?= $(FINAL_DB)
+CONFIG_SPEF ?= $(RESULTS)/5_eco_slow.spef
+config-paths:
+	ODB=$(CONFIG_DB) SPEF_SLOW=$(CONFIG_SPEF) SDC=flow/ppr_func.sdc PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) \
+	  openroad -no_init -exit flow/config_paths.tcl > $(CHECK_WORK)/config_paths.log 2>&1 \
+	  || { tail -5 $(CHECK_WORK)/config_paths.log; exit 1; }
+	grep -E '^(class|reset|worst)' $(CHECK_WORK)/config_paths.log
+
 # Scan chains of a saved database (REPORT_DB), traced in its netlist and flushed in a
 # gate-level simulation at the shift period
 scan-shift:
@@ -203,11 +214,9 @@ picture:
 	python3 scripts/layout_picture.py $(or $(PICTURE_DB),$(RESULTS)/3_place.odb) $(or $(PICTURE),runs/img/placed.png) \
 	  $(addprefix --lef ,$(PLATFORM)/lef/sg13g2_tech.lef $(LEFS)) $(addprefix --mark ,$(PICTURE_MARK))
 
-# Full sign-off of both levels: release 1.1's layout (ppr) and the ECO's (ppr_eco), each by the
-# command itself and then by the project's own checks of what it does not measure. Every check
-# runs, and the target fails if any of them failed. RECORD=1 writes each run's figures to
-# runs/signoff.csv, against which later runs are held. The own checks take the frozen layout
-# by default, and the ECO's with the settings in ECO_CHECKS.
+# Full sign-off: the command itself and then the project's own checks of what it does not
+# measure. Every check runs, and the target fails if any of them failed. RECORD=1 writes the
+# run's figures to runs/signoff.csv, against which later runs are held.
 FINAL_DB = $(RESULTS)/6_final.odb
 SIGNOFF_OUT = $(CURDIR)/build/signoff/ppr
 CHECK_RESULTS = $(RESULTS)
@@ -215,18 +224,17 @@ CHECK_SPEF = 5_eco
 CHECK_WORK = $(CURDIR)/build
 BENCH_ROOT = $(CURDIR)
 DESIGN_JSON = design.json
-OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density tm2-spacing utilization
-ECO_CHECKS = REPORT_DB=$(ECO_DB) FINAL_DB=$(ECO_DB) CHECK_RESULTS=$(ECO_RESULTS) CHECK_SPEF=6_extract \
-  CHECK_WORK=$(CURDIR)/build/eco SIGNOFF_OUT=$(CURDIR)/build/signoff/ppr_eco BENCH_ROOT=$(CURDIR)/$(ECO_SRC) \
-  DESIGN_JSON=$(ECO_SRC)/design.json
-signoff: final eco-layout
+OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density tm2-spacing utilization spares
+signoff: final
 	status=0; \
 	signoff run signoff/ppr.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) --no-print-directory eco-sources || status=1; \
-	signoff run signoff/ppr_eco.toml $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECKS) || status=1; \
 	exit $$status
+
+# Spare cells of a saved database (REPORT_DB) by kind and cluster, their ties and loads, and the
+# distance from every logic cell to the nearest full cluster, against flow/spare_plan.json
+spares:
+	python3 scripts/spares.py $(REPORT_DB) --plan flow/spare_plan.json $(addprefix --lef ,$(LEFS)) --work $(CHECK_WORK)/spares
 
 # Power of the three bench cases on the routed database, over standard cells, with the
 # extraction of the routed design at each corner
@@ -255,11 +263,10 @@ current-density:
 tm2-spacing:
 	python3 scripts/tm2_spacing.py $(CHECK_RESULTS)/6_final.gds
 
-# Antenna ratios on release 1.2's GDS (ANTENNA_GDS names another) by a stricter copy of the
-# kit's deck, made at run time. The
-# kit's deck lets a driver that only a higher metal joins protect the layers below it, which
+# Antenna ratios on the final GDS (ANTENNA_GDS names another) by a stricter copy of the
+# kit's deck, made at run time. The kit's deck lets a driver that only a higher metal joins protect the layers below it, which
 # the stricter copy does not. It took about 8 minutes on 3 threads.
-ANTENNA_GDS = $(ECO_RESULTS)/6_final.gds
+ANTENNA_GDS = $(RESULTS)/6_final.gds
 ANTENNA_DIR = $(CURDIR)/build/antenna
 ANTENNA_THREADS = 4
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -280,26 +287,20 @@ antenna-strict:
 utilization:
 	python3 scripts/utilization.py $(FINAL_DB) --work $(CHECK_WORK)/grid $(addprefix --lef ,$(LEFS))
 
-# Figures of the integration notes, from the final layout of release 1.2 (the ECO's) and its
-# sign-off's output, or from release 1.1's with INTEGRATION_LEVEL=ppr
-INTEGRATION_LEVEL = ppr_eco
+# Figures of the integration notes, from the final layout and its sign-off's output
 integration-figures:
-	python3 scripts/integration_figures.py \
-	  --def $(if $(filter ppr,$(INTEGRATION_LEVEL)),$(RESULTS),$(ECO_RESULTS))/6_final.def \
-	  --signoff $(CURDIR)/build/signoff/$(INTEGRATION_LEVEL) --limits signoff/$(INTEGRATION_LEVEL).limits.toml \
-	  --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
+	python3 scripts/integration_figures.py --def $(RESULTS)/6_final.def --signoff $(SIGNOFF_OUT) \
+	  --limits signoff/ppr.limits.toml --tech-lef $(PLATFORM)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEFS))
 
-# Hand-off views of release 1.2, the ECO's layout, in VIEWS_OUT, then their check: pins across
-# the views, the timing models against timing on the layout, and timing with the handed-off
-# SDC of each corner against timing with the flow's at that corner. SPEF and power come from
-# the flow and from `make power` on the ECO's layout, not from sign-off. VIEWS_RESULTS,
-# VIEWS_EXTRACTION and VIEW_POWER point the same recipe at release 1.1's layout (the results of
-# variant base, 5_eco and build/power). The views and their check both take 6_final.odb from
+# Hand-off views of the final layout in VIEWS_OUT, then their check: pins across the views, the
+# timing models against timing on the layout, and timing with the handed-off SDC of each corner
+# against timing with the flow's at that corner. SPEF and power come from the flow and from
+# `make power`, not from sign-off. The views and their check both take 6_final.odb from
 # VIEWS_RESULTS, so that they cannot be made from different databases.
-VIEWS_RESULTS ?= $(ECO_RESULTS)
-VIEWS_EXTRACTION ?= 6_extract
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_EXTRACTION ?= 5_eco
 VIEWS_OUT ?= $(CURDIR)/build/views
-VIEW_POWER ?= $(CURDIR)/build/eco/power
+VIEW_POWER ?= $(CURDIR)/build/power
 TYP_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 FAST_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -313,79 +314,15 @@ views:
 	python3 scripts/check_views.py $(VIEWS_OUT) --odb $(VIEWS_RESULTS)/6_final.odb $(VIEW_INPUTS) --sdc flow/ppr_views.sdc \
 	  --mode-sdc func=flow/ppr_func.sdc --mode-sdc shift=flow/ppr_shift.sdc --layer-map $(PLATFORM)/sg13g2.map
 
-# Release 1.2: the inclusive peak threshold, as patches on a copy of the frozen sources. The
-# cases are written again by the patched model, and the copy has its own design description.
-ECO_SRC = build/eco/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases --quiet
-	python3 eco/design.py design.json $(ECO_SRC) --out $(ECO_SRC)/design.json
-
-# The ECO, flow variant eco: a synthesis of the patched copy, which equivalence compares the
-# ECO's netlist with, and the edits on release 1.1's final database, routed, filled and
-# extracted at each corner
-ECO_VARIANT = eco
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/ppr/$(ECO_VARIANT)
-ECO_DB = $(ECO_RESULTS)/6_final.odb
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_VERILOG = VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_SRC)/,$(DESIGN_FILES))"
-ECO_SYNTH_INPUTS = $(SYNTH_INPUTS) $(ECO_PATCHES) eco/design.py
-ECO_STAGE_INPUTS = eco/peak_patch.py eco/peak_eco.tcl $(ROUTE_INPUTS) flow/fastroute.tcl flow/extract.tcl \
-  flow/spef_corners.py
-$(eval $(call content_stamp,eco_synth,$(ECO_SYNTH_INPUTS)))
-$(eval $(call content_stamp,eco_stage,$(ECO_STAGE_INPUTS)))
-eco-synth: $(ECO_RESULTS)/1_synth.odb
-eco-layout: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/1_synth.odb
-
-$(ECO_RESULTS)/1_synth.odb: $(STAMPS)/eco_synth.sha
-	$(MAKE) --no-print-directory eco-sources
-	$(ECO_ORFS) $(ECO_VERILOG) clean_synth
-	$(ECO_ORFS) $(ECO_VERILOG) synth
-
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco_stage.sha
-	mkdir -p $(ECO_RESULTS)
-	python3 eco/peak_patch.py $(RESULTS)/6_final.v --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	  --plan $(ECO_RESULTS)/peak_plan.json --tcl $(ECO_RESULTS)/peak_edits.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/peak_eco.tcl RUN_LOG_NAME_STEM=5_9_peak_eco ECO_START=../base/6_final \
-	  ECO_EDITS=$(ECO_RESULTS)/peak_edits.tcl
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=6_2_extract EXTRACT_ODB=6_final.odb \
-	  EXTRACT_SPEF=6_extract.spef
-	for corner in slow fast; do \
-	  python3 flow/spef_corners.py $(ECO_RESULTS)/6_extract.spef $$corner $(ECO_RESULTS)/6_extract_$$corner.spef || exit 1; \
-	done
-
-# Paths through each lane's peak decision and the worst setup paths, on release 1.1's layout
-# and on the ECO's, each with its own extraction
-eco-paths:
-	mkdir -p build/eco
-	for level in frozen eco; do \
-	  if [ $$level = frozen ]; then db=$(FINAL_DB); spef=$(RESULTS)/5_eco; else db=$(ECO_DB); spef=$(ECO_RESULTS)/6_extract; fi; \
-	  ODB=$$db SDC=flow/ppr_func.sdc SPEF_SLOW=$${spef}_slow.spef SPEF_FAST=$${spef}_fast.spef PLATFORM_DIR=$(PLATFORM) \
-	    SRAM_DIR=$(SRAM_VIEWS) openroad -no_init -exit eco/peak_paths.tcl > build/eco/paths_$$level.log 2>&1 \
-	    || { tail -5 build/eco/paths_$$level.log; exit 1; }; \
-	  echo "$$level:"; grep -E '^(lane|worst)' build/eco/paths_$$level.log; \
-	done
-
-# Landing checks: tests, the early sign-off groups of both levels, and the flow through placement
+# Landing checks: tests, the early sign-off groups, and the flow through placement with its
+# floorplan, scan and spare-cell targets
 ci:
 	python3 -m pytest -q tests scripts
 	signoff run signoff/ppr.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory eco-sources
-	python3 -m pytest -q $(ECO_SRC)/tests/test_model.py
-	signoff run signoff/ppr_eco.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) spares REPORT_DB=$(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(WORK)

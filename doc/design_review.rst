@@ -344,3 +344,108 @@ sign-off's frozen check, and its equivalence, bench, gate-level and slack checks
      - Left as it is. Sign-off's equivalence of the ECO netlist with a synthesis of the
        patched RTL proves every register and gate enable.
      - sign-off's equivalence
+
+Release 2.0's plan for spare cells, shared tie cells and the configuration gate enables
+(specification sections Spare cells, Tie cells and Configuration gate enables) was reviewed
+before its layout was built, by a reviewer who had no part in it. The reviewer read the plan,
+the flow and RTL changes, and a placed database of the first version of the plan (55 clusters
+of 18 cells at 150 um, straight-line distance), ran the spare check on it and queried it in
+OpenROAD. No clock tree, routing or power existed with spares at the time. The fix column gives
+what was done afterwards.
+
+These cases held. The captured decode equals the old write term for every address (channels 18
+to 31, word indices 6 and 7, reads, table and global addresses) and through reset, where the
+captured flag is reset through D and the new registers may be unknown. The held transfer is
+stable two edges before capture, so the existing bound of one period between the clocks covers
+the decode and no other new logic, and the new registers are captured on the gate that the
+synchronized request enables. Spare flops with ``scan_en`` held at 0 are not live, so
+equivalence does not see them. After detailed placement every cluster held its kit within
+8.4 um of its planned place, spare inputs were tied at eight pins at most, ``repair_design``
+buffered no spare or tie net, and no chain ended on a spare.
+
+.. list-table:: Release 2.0 plan review
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Covered by
+   * - S1
+     - The distance was measured in a straight line, while the plan's wire-delay argument is
+       about routed length. Measured as |dx| + |dy|, 1,793 logic cells of the placed database
+       stood beyond 150 um (worst 187 um), in the front ends between four clusters and at the
+       CAP registers by the north SRAM pins.
+     - medium
+     - The distance is now |dx| + |dy|. At 150 um that took 74 clusters and 2.7% of the
+       standard-cell area, so the plan is 200 um with the wire argument restated, and the
+       places come from a lattice that covers the whole core outside the SRAMs within 190 um.
+     - ``make spares`` (CI at placement, sign-off on the final layout)
+   * - S2
+     - The spare check traced a flop's clock only through buffers, inverters and clock gates.
+       The balancing step puts delay cells ahead of root-level registers, so every spare flop
+       would have failed on a correct layout, and a spare behind a clock gate would have passed.
+     - medium
+     - The trace passes delay cells and fails on a clock gate. Both cases are tests.
+     - ``scripts/test_spares.py``; ``make spares`` on the final layout
+   * - S3
+     - The threshold word's gate enable also takes the compute reset through the reset tree,
+       which the RTL change does not touch (+1.77 ns against +3.10 ns for the new decode with
+       placement parasitics). The word index was still decoded in the execute cycle in every
+       lane, so an enable was seven cells deep, not two or three gates.
+     - medium
+     - The slot and word are now registered one-hot at capture, and an enable is one AND of
+       registered bits. The reset term stays, measured at +1.36 ns in release 1.2's layout, and
+       ``make config-paths`` reports it for the 18 threshold-word gates.
+     - bench; ``make config-paths`` on the final layout
+   * - S4
+     - Nothing checked the design's shared tie cells, and one pin stood 70.1 um from its cell.
+       Groups at SRAM pins had their centre inside the macro and were legalized 31 to 36 um
+       away.
+     - medium-low
+     - ``make spares`` checks every shared tie cell against eight pins (diodes aside) and
+       100 um, the limit the section Tie cells now gives for a reach of 80 um before
+       legalization, and fails on any tie cell that is neither shared nor spare. A group at an
+       SRAM is set in the row beside the macro, outside the halo.
+     - ``make spares``; ``scripts/test_spares.py``
+   * - S5
+     - The stated 2.2% left out the spares' 330 tie cells. With them the spares took 2.83% of the
+       placed standard-cell area, above the aim of about 1 to 2%.
+     - low-medium
+     - The kit is one cell of each kind (14 cells) in 45 clusters at the new distance, and the
+       figure counts the tie cells: 10,533 um\ :sup:`2`, about 1.5%.
+     - ``make spares`` (area line)
+   * - S6
+     - The power argument counted only the spare flops' clock pins. They also need an ungated
+       tree out to every cluster, with balancing delay.
+     - low
+     - The specification counts the branches too, and the release record gives the measured
+       figure. Gating each spare flop on a spare clock gate was considered and not done (a gate
+       in every cluster and a gated branch in the tree).
+     - ``make power`` on the final layout
+   * - S7
+     - The kit had no delay cell for a hold fix, no flop on ``ahb_hclk`` for a fix on the fabric
+       side, and no clock gate.
+     - low
+     - Every cluster holds a ``sg13g2_dlygate4sd3_1``, and the ``bridge`` cluster's flop is on
+       ``ahb_hclk``. No spare clock gate (S6).
+     - ``make spares``
+   * - S8
+     - The flow kept spare flops off chain ends because a spare has no reset, but three chains
+       already ended on functional flops without a reset.
+     - low
+     - The rule is gone, and spares stand anywhere in a chain.
+     - ``make scan-shift``
+   * - S9
+     - The captured decode tested the word index against the last configuration word, which
+       changes nothing because no lane has words 6 or 7. A mutant removing it would survive.
+     - low
+     - The term is gone. The one-hot select has no bit for words 6 and 7.
+     - sign-off's mutants check
+   * - S10
+     - ``global_connect`` warned 1,001 times per placement stage that it passes over the
+       ``dont_touch`` spares.
+     - low
+     - Supplies are connected before the spares are made ``dont_touch``.
+     - placement logs

@@ -15,7 +15,7 @@ LISTING_TCL = Path(__file__).with_name("cell_kinds.tcl")
 
 KINDS = ["flip-flops", "clock gates", "logic", "tie cells", "port and repair buffers", "scan and test-control buffers",
          "clock-tree buffers and loads", "hold buffers", "antenna diodes"]
-APART = ["SRAM macros", "fill and decap", "taps"]
+APART = ["spare cells", "spare tie cells", "SRAM macros", "fill and decap", "taps"]
 
 MASTERS = [
     (r"sg13g2_s?dfrbpq?_\d+|sg13g2_sdfbbp_\d+", "flip-flops"),
@@ -46,6 +46,8 @@ class KindError(Exception):
 
 
 def kind_of(master, name):
+    if name.startswith("spare_"):
+        return "spare tie cells" if re.fullmatch(r"sg13g2_tie(hi|lo)", master) else "spare cells"
     for pattern, kind in MASTERS:
         if re.fullmatch(pattern, master):
             break

@@ -29,6 +29,10 @@ LISTING = [
     ("sg13g2_dlygate4sd3_1", "reset_hold_delay"),
     ("sg13g2_antennanp", "sram_antenna_4"),
     ("RM_IHPSG13_1P_512x32_c2_bm_bist", "lanes\\[0\\].lane.lane_table.sram.memory"),
+    ("sg13g2_sdfrbpq_1", "spare_lane0_0_00"),
+    ("sg13g2_mux2_1", "spare_band3_12"),
+    ("sg13g2_tielo", "spare_band3_tielo_0"),
+    ("sg13g2_tiehi", "shared_tiehi_12"),
     ("sg13g2_fill_2", "FILLER_0_12"),
     ("sg13g2_decap_8", "FILLER_0_14"),
 ]
@@ -53,9 +57,9 @@ def test_every_kind_counted(tmp_path):
     code, output = run(tmp_path, [f"{master} {name}" for master, name in LISTING])
     assert code == 0, output
     assert counts(output) == {
-        "flip-flops": 2, "clock gates": 1, "logic": 3, "tie cells": 2, "port and repair buffers": 3,
+        "flip-flops": 2, "clock gates": 1, "logic": 3, "tie cells": 3, "port and repair buffers": 3,
         "scan and test-control buffers": 1, "clock-tree buffers and loads": 6, "hold buffers": 2, "antenna diodes": 1,
-        "standard cells": 21, "SRAM macros": 1, "fill and decap": 2, "taps": 0}
+        "standard cells": 22, "spare cells": 2, "spare tie cells": 1, "SRAM macros": 1, "fill and decap": 2, "taps": 0}
 
 
 def test_unknown_master_fails(tmp_path):
