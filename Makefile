@@ -22,7 +22,7 @@ DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
 .PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report clock-report scan-shift \
   gate-coverage cell-kinds formal power power-estimate current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
-  clean-flow picture spares config-paths FORCE
+  clean-flow picture spares config-paths bench-cases FORCE
 all: final
 
 # Stage inputs are judged by content, because a fresh checkout gives every file a new date.
@@ -225,7 +225,7 @@ CHECK_WORK = $(CURDIR)/build
 BENCH_ROOT = $(CURDIR)
 DESIGN_JSON = design.json
 OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density tm2-spacing utilization spares
-signoff: final
+signoff: final bench-cases
 	status=0; \
 	signoff run signoff/ppr.toml $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) || status=1; \
@@ -236,9 +236,17 @@ signoff: final
 spares:
 	python3 scripts/spares.py $(REPORT_DB) --plan flow/spare_plan.json $(addprefix --lef ,$(LEFS)) --work $(CHECK_WORK)/spares
 
+# The locked testbench reads its cases from build/eco/src/tests/cases, the folder where release
+# 1.2's patched copy of the sources kept them, so the committed cases are copied there ahead of
+# every bench run
+BENCH_CASES = build/eco/src/tests/cases
+bench-cases:
+	mkdir -p $(BENCH_CASES)
+	cp tests/cases/*.hex $(BENCH_CASES)/
+
 # Power of the three bench cases on the routed database, over standard cells, with the
 # extraction of the routed design at each corner
-power:
+power: bench-cases
 	python3 scripts/power.py --odb $(FINAL_DB) --netlist $(CHECK_RESULTS)/6_final.v \
 	  --spef slow=$(CHECK_RESULTS)/$(CHECK_SPEF)_slow.spef --spef typ=$(CHECK_RESULTS)/$(CHECK_SPEF).spef \
 	  --work $(CHECK_WORK)/power --bench $(BENCH_ROOT)/tb/ppr_tb.sv --cases $(BENCH_ROOT)/tests/cases
@@ -318,6 +326,7 @@ views:
 # floorplan, scan and spare-cell targets
 ci:
 	python3 -m pytest -q tests scripts
+	$(MAKE) --no-print-directory bench-cases
 	signoff run signoff/ppr.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) early
