@@ -1,7 +1,8 @@
 # Routed-design repair settings
 
-# Margins on the corner extractions, which follow sign-off's to within a few picoseconds
-export ECO_SETUP_MARGIN = 0.05
+# Margins on the corner extractions, which follow sign-off's to within a few picoseconds. Setup
+# is repaired to 0.25 ns, above release 2.0's goal of +0.20 ns at sign-off.
+export ECO_SETUP_MARGIN = 0.25
 export ECO_HOLD_MARGIN = 0.03
 
 # The SRAM's typical view limits slew on its address pins to 0.476 ns, 80% of the slow view's
