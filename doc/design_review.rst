@@ -374,11 +374,11 @@ buffered no spare or tie net, and no chain ended on a spare.
      - Covered by
    * - S1
      - The distance was measured in a straight line, while the plan's wire-delay argument is
-       about routed length. Measured as |dx| + |dy|, 1,793 logic cells of the placed database
+       about routed length. Measured as ``|dx| + |dy|``, 1,793 logic cells of the placed database
        stood beyond 150 um (worst 187 um), in the front ends between four clusters and at the
        CAP registers by the north SRAM pins.
      - medium
-     - The distance is now |dx| + |dy|. At 150 um that took 74 clusters and 2.7% of the
+     - The distance is now ``|dx| + |dy|``. At 150 um that took 74 clusters and 2.7% of the
        standard-cell area, so the plan is 200 um with the wire argument restated, and the
        places come from a lattice that covers the whole core outside the SRAMs within 190 um.
      - ``make spares`` (CI at placement, sign-off on the final layout)

@@ -8,12 +8,28 @@ signal pins on all four edges and its supply pins on TopMetal2. These notes give
 needs around it. The ports, registers and bus behaviour are in the interface document, and the
 function, timing budget and resets in the specification.
 
-Every figure here comes from the build of release 1.2 (commit c101b73), that is its final
-layout and its sign-off at level ``ppr_eco``, except where the text names release 1.0 or 1.1.
+Every figure below comes from the build of release 1.2 (commit c101b73), that is its final
+layout and its sign-off at level ``ppr_eco``, except where the text names another release.
 ``make integration-figures`` prints the outline, pins, straps, strap currents, IR share, clock
-arrivals, reference registers and port windows again from release 1.2's final layout and
-sign-off output in the current build (``INTEGRATION_LEVEL=ppr`` gives release 1.1's), so that
-the tables can be renewed from a later run.
+arrivals, reference registers and port windows from the final layout and sign-off output of the
+current build, so that the tables can be renewed from a later run.
+
+Release 2.0
+===========
+
+Release 2.0 is a full-mask revision of the block. For the chip it keeps release 1.1's die and
+core, every pin with its place and order, the SRAM places and the supply straps on TopMetal2,
+so a floorplan made for release 1.1 or 1.2 holds. The function is release 1.2's, with the
+inclusive peak threshold, and the register map, reset values and bus behaviour are unchanged.
+
+Inside, every cell is placed and routed again. The block now carries 45 clusters of spare cells
+for later fixes in the metal layers, shares its tie cells, and decodes configuration writes as
+it captures them, which moves its worst setup path elsewhere. The netlist, GDS, SPEF, LEF
+abstract (pin antenna areas), Liberty models, SDCs, power and clock arrivals therefore all
+change, and the chip must take release 2.0's views. The scan chains hold the spare flops, so
+the chain lengths change (eight chains of 836 x 5, 835 and 100 flops at placement, chain 7 on
+``ahb_hclk``). The tables below still give release 1.2's figures. They are to be renewed with
+``make integration-figures`` from release 2.0's release build, which has not been made yet.
 
 Release 1.2
 ===========

@@ -165,6 +165,14 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - 42,425 cells, 56.12%; power 39.7% and 8.1%; clock network 9.56 mW; 63 nets rerouted; SIGNOFF PASS on ``ppr`` and ``ppr_eco``
+   * - `16, release 2.0 development build <release-2.0.rst>`_
+     - release 2.0's sources, shared ties and spare clusters, commit 2a198ca, in the workspace
+     - synthesis to GDS, sign-off of ``ppr``, own checks, views
+     - +0.212 / 0 (sign-off)
+     - +0.032 (sign-off)
+     - 0
+     - not finished at landing
+     - 41,068 cells and 855 spare cells, 56.25%; power 41.3% and 9.8%; sign-off 27 checks passed, DRC still running
 
 Pictures are in img/, drawn with ``make picture``.
 
@@ -174,5 +182,5 @@ clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder.
 release 1.0's run, which the release run repeats from a clean clone. Run 13 is the lean clock
 tree on release 1.0's outline. Run 14 is release 1.1's build, made twice from clean clones.
 Run 15 is release 1.2's: the ECO on run 14's layout, first as a development run and then in a
-clean clone that rebuilt release 1.1 as well. It is the run of record for both levels: its
-figures are in ``signoff.csv`` (``ppr`` unchanged from run 14, ``ppr_eco`` new).
+clean clone that rebuilt release 1.1 as well. Run 16 is release 2.0's development build, the
+run of record for level ``ppr`` from then on: its figures are in ``signoff.csv``.
