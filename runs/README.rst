@@ -171,8 +171,8 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - +0.212 / 0 (sign-off)
      - +0.032 (sign-off)
      - 0
-     - not finished at landing
-     - 41,068 cells and 855 spare cells, 56.25%; power 41.3% and 9.8%; sign-off 27 checks passed, DRC still running
+     - 0 (sign-off DRC)
+     - 41,068 cells and 855 spare cells, 56.25%; power 41.3% and 9.8%; SIGNOFF FAIL on clock-pin slew alone (186.6 ps at 5 pins, typical)
 
 Pictures are in img/, drawn with ``make picture``.
 

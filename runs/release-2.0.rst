@@ -253,14 +253,25 @@ the pins, the spares' tied pins among those left out.
 Sign-off
 ========
 
-``signoff run signoff/ppr.toml --record`` on the final layout, started at 05:53. At landing
-(07:15) 27 checks had passed and DRC, goals, faults and record were still running:
+``signoff run signoff/ppr.toml --record`` on the final layout, started at 05:53 and ended at
+07:15 (DRC 4,866 s):
 
 ::
 
-    PASS  lock design size structure placement bench antenna crossings grid equiv parasitics
-          electrical slack corners coverage macros constrained clocks exceptions sdc routing power
-          rtl ir gatesim mutants lvs
+    PASS  drc          3 of 3 items passed, 4866 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 63 s
+    FAIL  clocks       14 of 16 items passed, 242 s
+            fail slew/func/typ_1p20V_25C: 186.59 ps (at most 150), lanes[2].lane.lane_table.request_address[4]$_DFF_P_/CLK; 5 of 5951 pins over
+            fail slew/shift/typ_1p20V_25C: 186.59 ps (at most 150), lanes[2].lane.lane_table.request_address[4]$_DFF_P_/CLK; 5 of 5951 pins over
+    SIGNOFF FAIL ppr (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, record
+
+Run 16 is therefore not signed off. Five clock pins of lane 2's SRAM request address registers
+see 186.6 ps of slew at the typical corner, against 150 ps. The item stands in
+``signoff/pending``, and its cause (the leaf that drives them) was not diagnosed in this
+session. Every other check passed, the goals (setup +0.2117 ns against +0.20, die area, clock
+power) and the fault that plants release 1.1's peak rule among them. ``--record`` wrote the
+run's figures to ``runs/signoff.csv``.
 
 Timing from sign-off's own reports (worst slack, ns):
 
@@ -310,8 +321,7 @@ they must.
 Not checked
 ===========
 
-- Sign-off's DRC, goals, faults and record had not finished at landing, so run 16 is not yet
-  known to be SIGNOFF PASS. The release build will run them all again.
+- Run 16 is SIGNOFF FAIL on clock-pin slew (above); the release build must fix it first.
 - ``make signoff`` as one target, ``signoff run --release`` and the integration figures were not
   run on this layout.
 - The spare flops' power counts only the buffers that serve nothing else. No crosstalk

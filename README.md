@@ -37,7 +37,7 @@ to be made. Runs are listed in [runs/](runs/README.rst).
 | Compute clock, setup at slow, hold at slow, typical and fast, both modes | 8.3166 ns | setup +0.074 ns, hold +0.038 ns | setup +0.212 ns, hold +0.032 ns |
 | Fabric clock | 20 ns | met | met |
 | Port registers near the mean clock arrival | 0.5 ns | 0.193 ns | passes (0.148 ns at slow by `make clock-report`) |
-| Clock-pin slew at typical | 150 ps | 138 ps | passes (sign-off clocks check) |
+| Clock-pin slew at typical | 150 ps | 138 ps | **missed**: 186.6 ps at 5 of 5,951 clock pins (lane 2's SRAM request address registers) |
 | Scan shift | 25 MHz, full scan | 8 chains shift in order on the final netlist | 8 chains (836 x 5, 835 and 100 flops, spare flops included) shift in order on the final netlist |
 | Throughput | 3 channels per lane per crossing | 3.000 | 3.000 |
 | Latency, sample after the peak to trigger output | at most 15 cycles | 11 | 11 |
@@ -48,7 +48,7 @@ to be made. Runs are listed in [runs/](runs/README.rst).
 | Static IR drop | at most 2% per rail | 0.075% | 0.08% (0.97 mV) |
 | Current density | technology LEF's DC limits | worst 0.396 of the limit | worst 0.356 of the limit |
 | TopMetal2 spacing beside wide lines | 5 um | closest 31.8 um | passes |
-| DRC, LVS, antennas, routing | clean | clean; stricter antenna deck nothing over 200 | LVS, antennas and routing clean; DRC still running when these figures were written; stricter antenna deck nothing over 200 |
+| DRC, LVS, antennas, routing | clean | clean; stricter antenna deck nothing over 200 | clean (sign-off DRC, LVS, antennas, routing); stricter antenna deck nothing over 200 |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass (on the patched copy) | pass: bench, coverage, mutants (one survivor, the MAC slot code without its reset, which `make formal` proves harmless), gate-level simulation, equivalence |
 
 The release's own goals, on top of the specification's limits:
@@ -57,7 +57,7 @@ The release's own goals, on top of the specification's limits:
 |---|---|---|
 | Setup at slow at least +0.20 ns (sign-off goal, new) | +0.074 ns | +0.212 ns |
 | Die area at most 2,287,400 um2 (sign-off goal, new) | 2,287,400 um2 | 2,287,400 um2 |
-| Clock network, workload at typical, at most 15 mW (sign-off) | 9.56 mW | 10.0 mW by `make power` (typical, standard cells) |
+| Clock network, workload at typical, at most 15 mW (sign-off) | 9.56 mW | passes (sign-off goals); 10.0 mW by `make power` (typical, standard cells) |
 | Standard-cell power at slow, full load, below 38.09 mW | 28.76 mW | 29.25 mW |
 | Idle at most 14.0% and partial at most 44.0% of full load, at slow | 8.1%, 39.7% | 9.8%, 41.3% |
 | Spare cells: every logic cell within 200 um (Manhattan) of a full cluster, about 1 to 2% of standard-cell area (`make spares`) | no spares | 45 clusters full, worst 196.7 um, 1.47% |
@@ -76,7 +76,9 @@ Closed, in run 16 (release 2.0's development build) and CI:
 - Spare cells: 45 clusters of 14 cells with their own ties, placed from the floorplan, on the
   clock tree and the scan chains, checked by `make spares` at placement (CI) and on the final
   layout. Shared tie cells: 374 in place of one per pin.
-- Layout on release 1.1's outline, pins, SRAM places and grid: sign-off at run 16 passed every check that had finished at landing (27 of them, DRC still running), with setup +0.212 ns and hold +0.032 ns. Every project
+- Layout on release 1.1's outline, pins, SRAM places and grid: sign-off at run 16 passed 29
+  checks, DRC, LVS, goals (setup +0.212 ns against +0.20, die area, clock power) and the fault
+  among them, with hold +0.032 ns. Every project
   check passed on the final layout: scan shift through the eight chains, the four-state reset
   simulation, reset paths, power and both ratios with the release goals, gate coverage 97.93%,
   utilization 56.25%, current density (worst 0.356 of the limit), TopMetal2 spacing and
@@ -87,6 +89,9 @@ Closed, in run 16 (release 2.0's development build) and CI:
 
 Open:
 
+- **Run 16 is SIGNOFF FAIL on one check**: clock-pin slew at the typical corner is 186.6 ps at
+  5 of 5,951 clock pins (lane 2's SRAM request address registers) against the specification's
+  150 ps. It stands in `signoff/pending`; the cause is not yet diagnosed.
 - Release 2.0's release build has not been made: a clean clone of the release commit, beside
   the lock and with an empty build folder, started early in a session, running `make signoff
   RECORD=1`, `make views`, `signoff run signoff/ppr.toml --release` and `make ci`. Until then the
