@@ -52,6 +52,54 @@ proc over_limit_drivers {} {
   return $drivers
 }
 
+# Clock buffers whose extracted wire takes the slew at a register or gate clock pin over
+# ECO_CLOCK_SLEW_SLOW at the slow corner are sized up in their family, one size a pass. The tree
+# stage sizes them on placement estimates, which run straight across an SRAM: in run 16 a leaf
+# whose wire routing took round lane 2's SRAM reached 187 ps at the typical corner, against the
+# 150 ps that the specification allows, while its estimate had stayed within the limit.
+proc clock_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+proc size_clock_drivers {} {
+  set sized 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set resized 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} continue
+      set slew [clock_load_slew $net]
+      if {$slew <= $::env(ECO_CLOCK_SLEW_SLOW)} continue
+      set master [[$driver getMaster] getName]
+      if {![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] || $size >= 16} {
+        utl::warn FLW 737 [format "%s (%s) drives clock pins at %.3f ns and cannot be sized up" \
+          [$driver getName] $master $slew]
+        continue
+      }
+      set larger [expr {$size * 2}]
+      replace_cell [get_cells [string map {[ \[ ] \]} [$driver getName]]] sg13g2_buf_$larger
+      utl::info FLW 736 [format "%s sized from %s to sg13g2_buf_%d for %.3f ns at its clock pins" \
+        [$driver getName] $master $larger $slew]
+      incr resized
+    }
+    incr sized $resized
+    if {$resized == 0} break
+  }
+  return $sized
+}
+utl::info FLW 738 "[size_clock_drivers] clock buffers sized up for the slew at their clock pins"
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
