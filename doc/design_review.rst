@@ -449,3 +449,25 @@ buffered no spare or tie net, and no chain ended on a spare.
      - low
      - Supplies are connected before the spares are made ``dont_touch``.
      - placement logs
+
+.. list-table:: Release 2.0, found by checks after the review
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C3
+     - Sign-off of run 16 (development build) measured 186.6 ps of slew at the typical corner
+       on five clock pins of lane 2's table-request registers, over the 150 ps limit. The tree
+       builder had moved their clock gate onto lane 2's SRAM, legalization put it above the
+       SRAM, and five of the registers below were on a leaf sized on a placement estimate that
+       crosses the SRAM, while the routed wire goes round it (0.293 ns at the slow corner).
+     - high
+     - Each round of the routed repair sizes up every clock buffer whose clock pins are over
+       0.18 ns at the slow corner on the extraction (``ECO_CLOCK_SLEW_SLOW``, the
+       specification's section Clock tree). Holding the gates in place during the tree was
+       tried at the tree stage and not used.
+     - release 2.0 build: sign-off's clocks check
