@@ -15,3 +15,6 @@ export ECO_SLEW_MARGIN = 20
 # slow corner keeps them within 142 ps at the typical one. The tree stage sizes for 0.15 ns on
 # placement estimates; the routed repair sizes only where the routes came out well above that.
 export ECO_CLOCK_SLEW_SLOW = 0.18
+
+# Rounds of antenna repair and routing after each eco round's route, while a net breaks the rule
+export ECO_ANTENNA_ROUNDS = 3

@@ -206,10 +206,21 @@ utl::info FLW 731 "[dict size $touched] nets to route again"
 global_route -end_incremental
 set route_args [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt]
 detailed_route {*}$route_args
+# A net that routing redraws round a new diode can break the antenna rule anew. In run 17 one
+# repair left lane 5's net13947 at a ratio of 201 on Metal3 against 200, so the repair and the
+# route repeat while check_antennas finds a net, up to ECO_ANTENNA_ROUNDS times.
+set antenna_round 0
 if {[repair_antennas]} {
   detailed_route {*}$route_args
+  incr antenna_round
+  while {[check_antennas] && $antenna_round < $::env(ECO_ANTENNA_ROUNDS)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_round
+  }
 }
-check_antennas
+set antenna_nets [check_antennas]
+utl::info FLW 739 "$antenna_round antenna repairs; $antenna_nets nets break an antenna rule"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
