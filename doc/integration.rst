@@ -8,8 +8,8 @@ signal pins on all four edges and its supply pins on TopMetal2. These notes give
 needs around it. The ports, registers and bus behaviour are in the interface document, and the
 function, timing budget and resets in the specification.
 
-Every figure below comes from the build of release 1.2 (commit c101b73), that is its final
-layout and its sign-off at level ``ppr_eco``, except where the text names another release.
+Every figure below comes from the build of release 2.0 (commit da08324), that is its final
+layout and its sign-off at level ``ppr``, except where the text names another release.
 ``make integration-figures`` prints the outline, pins, straps, strap currents, IR share, clock
 arrivals, reference registers and port windows from the final layout and sign-off output of the
 current build, so that the tables can be renewed from a later run.
@@ -27,9 +27,9 @@ for later fixes in the metal layers, shares its tie cells, and decodes configura
 it captures them, which moves its worst setup path elsewhere. The netlist, GDS, SPEF, LEF
 abstract (pin antenna areas), Liberty models, SDCs, power and clock arrivals therefore all
 change, and the chip must take release 2.0's views. The scan chains hold the spare flops, so
-the chain lengths change (eight chains of 836 x 5, 835 and 100 flops at placement, chain 7 on
-``ahb_hclk``). The tables below still give release 1.2's figures. They are to be renewed with
-``make integration-figures`` from release 2.0's release build, which has not been made yet.
+the chain lengths change (eight chains of 836 x 6, 835 and 100 flops at placement, chain 7 on
+``ahb_hclk``). The tables below give release 2.0's figures, renewed with ``make integration-figures``
+from its build. The outline, pins and straps are release 1.1's and 1.2's unchanged.
 
 Release 1.2
 ===========
@@ -51,7 +51,7 @@ The SDCs now come as one file per mode and corner (section Hand-off views).
 Outline and pins
 ================
 
-.. list-table:: Outline of release 1.2
+.. list-table:: Outline of release 2.0
    :header-rows: 1
 
    * - Item
@@ -71,14 +71,14 @@ Release 1.0 had a die of 1,891.20 x 1,260.80 um. Release 1.1 kept the core's sou
 corner, the SRAM columns and the strap heights, but its pins kept only their edges and order.
 They were spread over the shorter core, so most of them moved, and only the AHB pins on the
 north edge and bit 0 of ``adc_data`` and ``trig_data`` stayed where they were in release 1.0.
-Release 1.2 keeps release 1.1's outline and pins unchanged.
+Releases 1.2 and 2.0 keep release 1.1's outline and pins unchanged.
 
 Every signal pin touches the die edge. Pins on the south and north edges are Metal2 shapes of
 0.2 x 1.0 um, and pins on the east and west edges are Metal3 shapes of 1.0 x 0.2 um. Positions
 along the edge are pin centres, measured from the die's lower left corner (x on the south and
 north edges, y on the east and west edges).
 
-.. list-table:: Signal pins (release 1.2)
+.. list-table:: Signal pins (release 2.0)
    :header-rows: 1
 
    * - Pins
@@ -198,7 +198,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across t
 from the west edge to the east edge, and VDD and VSS alternate with 31.8 um between
 neighbouring straps.
 
-.. list-table:: Supply straps on TopMetal2 (release 1.2)
+.. list-table:: Supply straps on TopMetal2 (release 2.0)
    :header-rows: 1
 
    * - Net
@@ -227,15 +227,15 @@ beside one of these 6 um straps for more than 50 um keeps 5 um from it (the kit'
 TM2.bR).
 
 Sign-off solved the static IR drop with every strap held at its supply over its whole length, as
-an ideal source, using the workload's power at the typical corner (35.7 mW at 1.2 V in release
-1.2). Sign-off's current file lists every resistor of the solved grid with its two nodes. The
+an ideal source, using the workload's power at the typical corner (36.3 mW at 1.2 V in release
+2.0). Sign-off's current file lists every resistor of the solved grid with its two nodes. The
 current of a strap is the sum over the TopVia2 vias that join it to the TopMetal1 straps below
 (the rows whose nodes lie on TopMetal2 and TopMetal1), since the straps themselves carry no
-current in that solution. The VDD straps add up to 29.76 mA and the VSS straps to 29.76 mA,
-which is 35.7 mW at 1.2 V. The south half of the block, with the lane front ends, draws most of
+current in that solution. The VDD straps add up to 30.28 mA and the VSS straps to 30.28 mA,
+which is 36.3 mW at 1.2 V. The south half of the block, with the lane front ends, draws most of
 it.
 
-.. list-table:: Current of each strap, workload at the typical corner (release 1.2)
+.. list-table:: Current of each strap, workload at the typical corner (release 2.0)
    :header-rows: 1
 
    * - VDD strap, y (um)
@@ -243,81 +243,81 @@ it.
      - VSS strap, y (um)
      - Current (mA)
    * - 74.08
-     - 1.330
+     - 1.282
      - 36.28
-     - 0.977
+     - 0.964
    * - 149.68
-     - 1.614
+     - 1.568
      - 111.88
-     - 1.138
+     - 1.076
    * - 225.28
-     - 2.523
+     - 2.555
      - 187.48
-     - 1.895
+     - 1.891
    * - 300.88
-     - 3.359
+     - 3.536
      - 263.08
-     - 2.934
+     - 2.995
    * - 376.48
-     - 3.431
-     - 338.68
-     - 3.387
-   * - 452.08
      - 3.429
+     - 338.68
+     - 3.659
+   * - 452.08
+     - 3.262
      - 414.28
-     - 3.447
+     - 3.320
    * - 527.68
-     - 3.620
+     - 3.564
      - 489.88
-     - 3.596
+     - 3.378
    * - 603.28
-     - 3.745
+     - 3.954
      - 565.48
-     - 3.938
+     - 4.086
    * - 678.88
-     - 2.032
+     - 2.146
      - 641.08
-     - 2.756
+     - 2.881
    * - 754.48
-     - 1.419
+     - 1.441
      - 716.68
-     - 1.714
+     - 1.781
    * - 830.08
-     - 0.958
+     - 1.045
      - 792.28
-     - 1.223
+     - 1.244
    * - 905.68
-     - 0.784
+     - 0.851
      - 867.88
-     - 0.873
+     - 0.969
    * - 981.28
-     - 0.507
+     - 0.565
      - 943.48
-     - 0.635
+     - 0.706
    * - 1,056.88
-     - 0.402
+     - 0.444
      - 1,019.08
-     - 0.441
+     - 0.487
    * - 1,132.48
-     - 0.337
+     - 0.366
      - 1,094.68
-     - 0.407
+     - 0.431
    * - 1,208.08
-     - 0.271
+     - 0.277
      - 1,170.28
-     - 0.398
+     - 0.414
    * - total
-     - 29.76
+     - 30.28
      - total
-     - 29.76
+     - 30.28
 
-Of the 2% static IR drop allowed per rail, the block uses 0.77 mV (0.065%) on VDD and 0.89 mV
-(0.075%) on VSS, measured from the TopMetal2 straps. That is 3.7% of the budget. The remaining
-1.925% (23.1 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
+Of the 2% static IR drop allowed per rail, the block uses 0.97 mV (0.081%) on VDD and 0.92 mV
+(0.077%) on VSS, measured from the TopMetal2 straps. That is 4.0% of the budget. The remaining
+1.919% (23.0 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
 strap ends must fit in it.
 
 Note that the block's share assumes an ideal strap. A strap fed only at its two ends adds the
-drop along its own length, estimated at up to 2.29 mV on VDD (strap at 603.28 um) and 2.36 mV
+drop along its own length, estimated at up to 2.38 mV on VDD (strap at 603.28 um) and 2.42 mV
 on VSS (strap at 565.48 um). The estimate holds each strap's via currents as sign-off found
 them on a 6 um line of 0.0145 ohm per square, and that drop also counts against the chip's
 share.
@@ -333,21 +333,21 @@ mean time whatever its gate depth (specification, section Clock tree). The inser
 sign-off's mean clock arrival over the registers of each clock (SRAMs and clock gates left
 out), each register taken midway between its early and late arrival.
 
-.. list-table:: Insertion delay, mean clock arrival at the registers (release 1.2, sign-off)
+.. list-table:: Insertion delay, mean clock arrival at the registers (release 2.0, sign-off)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ahb_hclk`` (ns)
    * - slow, 1.08 V, 125 C
-     - 3.649
-     - 0.924
+     - 3.711
+     - 0.910
    * - typical, 1.20 V, 25 C
-     - 2.241
-     - 0.572
+     - 2.282
+     - 0.563
    * - fast, 1.32 V, -40 C
-     - 1.451
-     - 0.376
+     - 1.482
+     - 0.370
 
 The port budgets of the specification (section Timing budget) count from this mean arrival and
 not from the clock pin. The SDC of each mode sets every port delay against the register whose
@@ -357,7 +357,7 @@ ADC and trigger registers are clocked together with the block's registers. In a 
 the block's ``clk`` pin is a sink with this insertion delay. Counted from the clock edge at the
 block's pin, the ports may change only in the following windows:
 
-.. list-table:: Port windows after the clock edge at the block's clock pin (release 1.2)
+.. list-table:: Port windows after the clock edge at the block's clock pin (release 2.0)
    :header-rows: 1
 
    * - Ports
@@ -369,27 +369,27 @@ block's pin, the ports may change only in the following windows:
    * - ``adc_data``, ``adc_strobe`` (in)
      - ``clk``
      - 3.3 / 0
-     - 3.65 to 6.95
-     - 2.24 to 5.54
-     - 1.45 to 4.75
+     - 3.71 to 7.01
+     - 2.28 to 5.58
+     - 1.48 to 4.78
    * - ``trig_data``, ``trig_strobe`` (out)
      - ``clk``
      - 4.2 / 0
-     - 3.65 to 7.77
-     - 2.24 to 6.36
-     - 1.45 to 5.57
+     - 3.71 to 7.83
+     - 2.28 to 6.40
+     - 1.48 to 5.60
    * - ``ahb_*`` inputs, ``ahb_hresetn`` included
      - ``ahb_hclk``
      - 9 / 0
-     - 0.92 to 9.92
-     - 0.57 to 9.57
-     - 0.38 to 9.38
+     - 0.91 to 9.91
+     - 0.56 to 9.56
+     - 0.37 to 9.37
    * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` (out)
      - ``ahb_hclk``
      - 9 / 0
-     - 0.92 to 11.92
-     - 0.57 to 11.57
-     - 0.38 to 11.38
+     - 0.91 to 11.91
+     - 0.56 to 11.56
+     - 0.37 to 11.37
 
 An input may change from the insertion delay on until the maximum external delay after it, and
 must then hold until the next edge reaches the block's registers. An output changes from the
@@ -402,11 +402,11 @@ registers can break hold inside the block unless its own path delay covers the l
 synchronizer's first flop, with no hold check. In the ``shift`` mode every port has an
 external delay of 10 ns in the 40 ns period, on the clock of its side.
 
-The port registers sit close to the mean. In release 1.2, at the slow corner, each ``clk``
-port register reaches its clock within 0.128 ns of the mean and each ``ahb_hclk`` port register
-within 0.055 ns (``make clock-report``), against the 0.5 ns and 0.6 ns that sign-off allows.
+The port registers sit close to the mean. In release 2.0, at the slow corner, each ``clk``
+port register reaches its clock within 0.121 ns of the mean and each ``ahb_hclk`` port register
+within 0.041 ns (``make clock-report``), against the 0.5 ns and 0.6 ns that sign-off allows.
 The block's own timing of the ports includes these offsets (``clk`` output setup slack
-+2.59 ns at the slow corner, from the check of the views).
++2.60 ns at the slow corner, from sign-off).
 
 Resets
 ======
@@ -448,7 +448,7 @@ Scan
 The design has full scan in eight chains, stitched after placement. Each chain runs on one
 clock and one edge, so it needs no lockup latch.
 
-.. list-table:: Scan chains (release 1.2, ``make scan-shift`` on the final netlist)
+.. list-table:: Scan chains (release 2.0, ``make scan-shift`` on the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -457,20 +457,22 @@ clock and one edge, so it needs no lockup latch.
      - Ports
    * - 0 to 5
      - ``clk``
-     - 826
+     - 836
      - ``scan_in[0..5]``, ``scan_out[0..5]``
    * - 6
      - ``clk``
-     - 824
+     - 835
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``ahb_hclk``
-     - 99
+     - 100
      - ``scan_in[7]``, ``scan_out[7]``
 
+The chains hold the 45 spare flops (44 on ``clk``, one on ``ahb_hclk``) with the others.
+
 For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In release
-1.2 every chain shifts in order at 40 ns on the final netlist, and the shift mode meets setup
-with +23.29 ns at the slow corner and hold with +0.038 ns at the fast corner. ``scan_en`` is the
+2.0 every chain shifts in order at 40 ns on the final netlist, and the shift mode meets setup
+with +23.19 ns at the slow corner and hold with +0.031 ns at the fast corner. ``scan_en`` is the
 TE input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
 ``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n`` drives the flops'
 resets directly. Capture (``scan_en`` low, ``test_mode`` high) is not timed as a mode of its
@@ -511,7 +513,7 @@ the supply pins, so the chip routes nothing over the block.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views of release 1.2's final layout into ``build/views``.
+``make views`` builds the hand-off views of release 2.0's final layout into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +601,7 @@ else. Every port delay keeps the number of its budget (``-max 3.3`` on ``adc_dat
 example) and names the clock pin of its reference register with ``-reference_pin``. Both modes
 name the same registers at a corner, and sign-off's session of that corner picks them too.
 
-.. list-table:: Reference registers of the port delays and the SDCs of each corner (release 1.2)
+.. list-table:: Reference registers of the port delays and the SDCs of each corner (release 2.0)
    :header-rows: 1
 
    * - Corner
@@ -607,16 +609,16 @@ name the same registers at a corner, and sign-off's session of that corner picks
      - ``ahb_hclk``
      - SDCs
    * - slow, 1.08 V, 125 C
-     - ``lanes[4].lane.saturation.sel_sample[1]$_DFF_PN0_``
-     - ``bridge.access_wdata[21]$_DFF_P_``
+     - ``lanes[1].lane.lane_table.table_capture$_DFF_PN0_``
+     - ``bridge.access_wdata[27]$_DFF_P_``
      - ``ppr_func_slow_1p08V_125C.sdc``, ``ppr_shift_slow_1p08V_125C.sdc``
    * - typical, 1.20 V, 25 C
-     - ``lanes[5].word[1]$_DFF_PN0_``
-     - ``bridge.access_wdata[19]$_DFF_P_``
+     - ``reset_sync.first_stage$_DFF_P_``
+     - ``bridge.access_wdata[27]$_DFF_P_``
      - ``ppr_func_typ_1p20V_25C.sdc``, ``ppr_shift_typ_1p20V_25C.sdc``
    * - fast, 1.32 V, -40 C
-     - ``lanes[3].lane.fir.sel_difference[1]$_DFF_PN0_``
-     - ``bridge.access_wdata[4]$_DFF_P_``
+     - ``lanes[1].lane.lane_config.slot[1].t1_word[9]$_DFF_PN0_``
+     - ``bridge.access_wdata[24]$_DFF_P_``
      - ``ppr_func_fast_1p32V_m40C.sdc``, ``ppr_shift_fast_1p32V_m40C.sdc``
 
 The chip must time each corner with the SDCs written for it. The port budgets count from the
@@ -635,4 +637,5 @@ corner's extraction twice, once with the flow's SDC and once with the handed-off
 corner. The worst setup and hold slack through every port and the worst slack of every check
 (setup, hold, recovery, removal and output checks) on each clock must agree within 1 ps, which
 is well above the rounding of ``write_sdc`` to 0.1 ps, and a corner without both sets of slacks
-fails. On release 1.2 all six files agree with the flow's SDCs to 0.0 ps.
+fails. On release 2.0 all six files agree with the flow's SDCs to 0.0 ps, and the models'
+port arcs with timing on the layout within 0.7 ps.

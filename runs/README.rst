@@ -173,6 +173,30 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - 41,068 cells and 855 spare cells, 56.25%; power 41.3% and 9.8%; SIGNOFF FAIL on clock-pin slew alone (186.6 ps at 5 pins, typical)
+   * - `17, clock-buffer sizing on run 16 <release-2.0.rst>`_
+     - run 16's routed database through the eco and final stages with commit 2e6327f, 7 threads
+     - eco stage, GDS, sign-off groups clocks, slack, electrical, placement, routing, antenna, power, IR drop, LVS
+     - +0.260 / 0 (sign-off)
+     - +0.031 (sign-off)
+     - 0
+     - not run
+     - ten clock buffers sized; clock-pin slew 128.75 ps; antenna check failed on one net (ratio 201 of 200)
+   * - `18, first release 2.0 build <release-2.0.rst>`_
+     - a clean clone of commit 37563c4
+     - synthesis to the routed repair, stopped
+     - +0.256 after the first eco round (flow's extraction)
+     - +0.024 there
+     - 0
+     - not run
+     - routed database equal to run 16's; ``check_antennas`` found one net over the rule after each eco round
+   * - `20, release 2.0 <release-2.0.rst>`_
+     - antenna repair repeated in the routed repair, a clean clone of commit da08324
+     - GDS, full sign-off, own checks, views, ``--release``
+     - +0.260 / 0 (sign-off)
+     - +0.031 (sign-off)
+     - 0
+     - 0 (sign-off DRC)
+     - 41,079 cells and 855 spare cells, 56.27%; power 41.4% and 9.9%; clock network 10.03 mW; clock-pin slew 128.8 ps; SIGNOFF PASS with the release bars
 
 Pictures are in img/, drawn with ``make picture``.
 
@@ -182,5 +206,9 @@ clocks,slack,electrical``, and run 11 with a full sign-off run in such a folder.
 release 1.0's run, which the release run repeats from a clean clone. Run 13 is the lean clock
 tree on release 1.0's outline. Run 14 is release 1.1's build, made twice from clean clones.
 Run 15 is release 1.2's: the ECO on run 14's layout, first as a development run and then in a
-clean clone that rebuilt release 1.1 as well. Run 16 is release 2.0's development build, the
-run of record for level ``ppr`` from then on: its figures are in ``signoff.csv``.
+clean clone that rebuilt release 1.1 as well. Run 16 is release 2.0's development build. Runs 17 to 20
+follow its clock-pin slew failure: run 17 tried the fix on run 16's routed database, run 18 was
+the first release build, stopped for an antenna violation, and run 19, the antenna fix tried on
+run 16's routed database at 7 threads, was stopped after its first eco round (no net over the
+rule) to free the machine. Run 20 is release 2.0's build, the run of record for level ``ppr``:
+its figures are in ``signoff.csv``.

@@ -4,11 +4,14 @@ Release 2.0: a full-mask revision with spare cells
 
 Release 2.0 rebuilds level ``ppr`` from synthesis on release 1.1's die and core (1,852.32 x
 1,234.88 um and 1,786.08 x 1,190.70 um), pins and pin order, SRAM places and power grid. Chip
-integration keeps its floorplan. The figures below come from run 16, a development build of
-commit 2a198ca in the project's workspace (flow, sign-off and the project's checks on 8
-threads, on a machine shared with a CI clone). Sign-off and the project's checks were started
-side by side on the final layout rather than through ``make signoff``. The release build, a
-clean clone with an empty build folder started early in a session, has not been made yet.
+integration keeps its floorplan. Release 2.0 is commit da08324. Its build, run 20, was made in
+a clean clone of that commit in the project's workspace, beside the locked limits, with an
+empty build folder, on 8 threads: ``make signoff RECORD=1`` (synthesis to GDS, sign-off and
+the project's checks), then ``make views`` and ``signoff run signoff/ppr.toml --release`` in
+the same clone. The figures below are run 20's unless the text names another run. Run 16, a
+development build of commit 2a198ca, came first and failed sign-off on clock-pin slew alone
+(section Clock-pin slew); run 18, the first release build, was stopped after its routed repair
+for an antenna violation. Commits after da08324 change documents only.
 
 What changed against release 1.2
 ================================
@@ -37,6 +40,14 @@ What changed against release 1.2
    * - routed repair aims at +0.25 ns of setup (``ECO_SETUP_MARGIN``, was 0.05)
      - the revision's goal of +0.20 ns at sign-off. With the old margin the first round
        stopped at +0.144 ns on the request gate of lane 2.
+   * - the routed repair sizes up clock buffers whose clock pins are over 0.18 ns of slew at
+       the slow corner on the extraction (``ECO_CLOCK_SLEW_SLOW``)
+     - run 16 missed sign-off's clock-pin slew limit at five registers (section Clock-pin
+       slew below)
+   * - the routed repair repeats antenna repair and routing while a net breaks the rule (up
+       to ``ECO_ANTENNA_ROUNDS``, 3)
+     - the first release build (run 18) ended both eco rounds with one net at a ratio of 201
+       against 200 after a single repair
    * - ``make spares``, ``make config-paths``, ``make bench-cases``; level ``ppr_eco``, its
        configuration, ``eco/`` and the ECO targets gone from main
      - the checks of the new plan; the locked bench reads its cases under
@@ -57,10 +68,10 @@ Spare cells
     bridge           1       1      1      1     1       1       1      1       1      1     2     1             1    5  ahb_hclk  AHB slave and bridge
     ...
     total           45      45     45     45    45      45      45     45      45     45    90    45            45  225
-    spare area: 630 kit cells 8,899.6 um2 + 225 tie cells 1,633.0 um2 = 10,532.6 um2, 1.47% of 718,016 um2 of standard cells, spares and their ties included
+    spare area: 630 kit cells 8,899.6 um2 + 225 tie cells 1,633.0 um2 = 10,532.6 um2, 1.47% of 718,296 um2 of standard cells, spares and their ties included
     shared tie cells: 374 (314 tie-high, 60 tie-low), largest fanout 8 at shared_tiehi_10 (diodes not counted), farthest pin 69.0 um from shared_tiehi_28 to lanes[0].lane.peak.channel[1].preceding[2]$_DFF_P_/RESET_B
     full clusters: 45 of 45
-    worst distance (Manhattan): 196.7 um, from fanout11290 to lane5_3; 0 of 39819 logic cells beyond 200 um
+    worst distance (Manhattan): 196.7 um, from fanout11290 to lane5_3; 0 of 39828 logic cells beyond 200 um
     spares: PASS, 45 of 45 clusters full, 855 spare cells, worst distance 196.7 um, 374 shared tie cells
 
 Every cluster holds one ``sg13g2_sdfrbpq_1``, one each of nand2, nor2, and2, or2, a21oi,
@@ -73,10 +84,10 @@ cluster's flop in green:
 .. image:: img/release-2.0.png
    :width: 600
 
-The spare flops are on the chains (eight chains of 836 x 5, 835 and 100 flops at placement)
+The spare flops are on the chains (eight chains of 836 x 6, 835 and 100 flops at placement)
 and on the tree as ungated sinks. Gate coverage counts them as ungated: 97.93% of flops are
 gated (98.67% in release 1.1). Their power, from ``flow/spare_power.tcl`` with
-``make power``'s activity at the slow corner, is 0.35 mW at full load (the 45 flops 0.19 mW and
+``make power``'s activity at the slow corner on run 16's layout, is 0.35 mW at full load (the 45 flops 0.19 mW and
 the six clock buffers that serve only them 0.16 mW) and 0.34 mW at idle. Tree buffers that
 serve spares beside other registers are not counted in it.
 
@@ -130,17 +141,17 @@ Tie cells and placed cells
      - 0
      - 0
      - 1,470
-     - 1,483
+     - 1,492
    * - antenna diodes
      - 0
      - 0
      - 1,212
-     - 1,249
+     - 1,251
    * - standard cells, spares left out
      - 37,093
      - 35,688
      - 42,443
-     - 41,068
+     - 41,079
    * - spare cells and their tie cells, apart
      - 0
      - 630 and 225
@@ -169,21 +180,21 @@ layout (the flow's extraction, which sign-off's follows within a few picoseconds
     worst 3 setup +0.249 from regs.address[7]$_DFF_P_/Q to lanes[3].lane.lane_config.slot[1].word[1].gate.gate_cell/GATE
 
     release 2.0
-    reset into 18 threshold-word gates: worst +1.662
-    class 108 gates: worst +1.601, median +2.691, best +3.758
-    worst 1 setup +0.212 from lanes[2].lane.fir_history_code[1]$_SDFF_PN0_/Q to lanes[2].lane.lane_table.request_gate.gate_cell/GATE
-    worst 2 setup +0.336 from regs.address[6]$_DFF_P_/Q to bridge.fabric_rdata[15]$_DFF_P_/D
-    worst 3 setup +0.376 from lanes[4].lane.fir_code[2]$_SDFF_PN0_/Q to lanes[4].lane.lane_table.request_gate.gate_cell/GATE
+    reset into 18 threshold-word gates: worst +1.684
+    class 108 gates: worst +1.684, median +2.818, best +3.885
+    worst 1 setup +0.260 from lanes[2].lane.fir_history_code[2]$_SDFF_PN0_/Q to lanes[2].lane.lane_table.request_gate.gate_cell/GATE
+    worst 2 setup +0.369 from regs.address[6]$_DFF_P_/Q to bridge.fabric_rdata[15]$_DFF_P_/D
+    worst 3 setup +0.431 from lanes[4].lane.fir_code[2]$_SDFF_PN0_/Q to lanes[4].lane.lane_table.request_gate.gate_cell/GATE
 
-The class gained 1.5 ns at its worst gate and 1.8 ns at the median, and every gate now starts
+The class gained 1.6 ns at its worst gate and 2.0 ns at the median, and every gate now starts
 its worst path at ``regs.captured`` or the new select registers. The worst paths of the design
 are now the peak decision into lane 2's and lane 4's SRAM request gates, and the register
 read-back into the bridge's held read data. Before the routed repair, on the routed layout's
 own extraction, lane 2's request gate stood at -0.280 ns from ``regs.address[12]`` (the table
-request decode) and the read-back at -0.023 ns; the repair's first round, aiming at +0.25 ns,
-sized four cells on the first and the second round one more. These are the same kind of path,
-a decode in the execute cycle into a gate that the tree clocks early, and the next to fix at
-their cause.
+request decode) and the read-back at -0.023 ns (run 16; run 20 started its repair from the same
+-0.280 ns); the repair's two rounds, aiming at +0.25 ns, ended at +0.260 ns on its final
+extraction. These are the same kind of path, a decode in the execute cycle into a gate that
+the tree clocks early, and the next to fix at their cause.
 
 Clock tree and hold
 ===================
@@ -198,22 +209,23 @@ Clock tree and hold
      - Release 2.0
    * - clk registers, mean arrival
      - 5,786, 3.649 ns
-     - 5,857, 3.737 ns
+     - 5,857, 3.710 ns
    * - lane 2 registers, spread
      - 0.485 ns (3.457 to 3.942)
-     - 0.286 ns (3.609 to 3.895)
+     - 0.258 ns (3.609 to 3.867)
    * - widest lane spread
      - 0.485 ns (lane 2)
-     - 0.307 ns (lane 0)
+     - 0.274 ns (lane 5)
    * - port register farthest from the mean
      - 0.128 ns
-     - 0.148 ns
+     - 0.121 ns
    * - hold buffers (tree, global route, routed repair)
      - 1,469
-     - 1,482 (1,084 after the tree, 375 at global route, 23 in the routed repair)
+     - 1,491 (1,084 after the tree, 375 at global route, 32 in the routed repair)
 
-The lean tree was not changed. Lane 2's spread fell with the new placement, and the hold
-buffers stayed about the same, so neither is fixed at its cause in this revision.
+The lean tree's plan was not changed; the routed repair sized ten of its buffers for slew
+(section Clock-pin slew). Lane 2's spread fell with the new placement, and the hold buffers
+stayed about the same, so neither is fixed at its cause in this revision.
 
 Power
 =====
@@ -223,11 +235,11 @@ Power
 ::
 
     case     run       annotated   slow mW    typ mW  of full  limit  result
-    full     workload     98.68%    29.248    34.988
-    partial  partial      98.68%    12.090    14.461    41.3%    45%  PASS
-    idle     idle         98.68%     2.875     3.457     9.8%    15%  PASS
-    clock network, full: 8.196 mW slow, 9.998 mW typ
-    clock network, idle: 1.987 mW slow, 2.413 mW typ
+    full     workload     98.67%    29.278    35.025
+    partial  partial      98.67%    12.112    14.489    41.4%    45%  PASS
+    idle     idle         98.67%     2.896     3.483     9.9%    15%  PASS
+    clock network, full: 8.225 mW slow, 10.035 mW typ
+    clock network, idle: 2.008 mW slow, 2.439 mW typ
     PASS release goals: full load below 38.09 mW, partial at most 44.0% and idle at most 14.0% of it
 
 .. list-table::
@@ -238,40 +250,76 @@ Power
      - Release 2.0
    * - full load
      - 28.758 mW
-     - 29.248 mW
+     - 29.278 mW
    * - partial load
      - 11.423 mW, 39.7%
-     - 12.090 mW, 41.3%
+     - 12.112 mW, 41.4%
    * - idle
      - 2.325 mW, 8.1%
-     - 2.875 mW, 9.8%
+     - 2.896 mW, 9.9%
 
-Idle rose by 0.55 mW, of which the spare flops and the buffers that serve only them take
-0.34 mW. The rest follows the new placement and tree. The bench's activity covered 98.68% of
-the pins, the spares' tied pins among those left out.
+Idle rose by 0.57 mW, of which the spare flops and the buffers that serve only them take
+0.34 mW (run 16). The rest follows the new placement and tree. The bench's activity covered
+98.67% of the pins, the spares' tied pins among those left out.
+
+Clock-pin slew
+==============
+
+Run 16's sign-off failed one check: slew at the typical corner reached 186.6 ps at five clock
+pins of lane 2's table-request address registers, against 150 ps. The net that drives them,
+``clknet_1_0__leaf_lanes[2].lane.lane_table.request_clk``, is a leaf of their gate's tree on an
+``sg13g2_buf_4`` at (914.9, 839.2) um, above lane 2's SRAM (630.7 to 822.0 um in y), and the
+five registers sit below the SRAM, at 604.8 to 612.4 um. The request gate was at (855.8,
+604.8) um after placement, beside them. The tree builder moves every clock gate towards the
+tree it builds below it (229 of 235 gates on this placement, one by 1,124 um); it put this one
+onto the SRAM, and legalization moved it to (850.6, 839.2) um, above the SRAM. The tree stage
+sizes clock buffers on the placement estimate, which crosses the SRAM; the router went round
+it. On run 16's extraction the five pins had 0.29 ns at the slow corner, 1.55 times their
+typical slew.
+
+Two fixes were weighed, both from run 16's databases:
+
+- Gates held in place while the tree is built (a trial of the tree stage on run 16's
+  placement): 1,050 balancing delay cells instead of 847, 1,242 hold buffers after the tree
+  instead of 1,084, insertion delay 3.91 ns instead of 3.80 ns. Not used.
+- Clock buffers sized against the routed wires (used): every eco round sizes up, within
+  ``sg13g2_buf``, each clock buffer whose slowest clock pin is over 0.18 ns at the slow corner
+  on the extraction. Run 16's register clock pins had 1.27 to 1.70 times their typical slew at
+  the slow corner, so 0.18 ns is at most about 142 ps at the typical corner.
+
+Run 17 took run 16's routed database through the eco and final stages with the sizing (commit
+2e6327f, 7 threads). The first round sized ten buffers, the lane 2 leaf from ``sg13g2_buf_4``
+to ``sg13g2_buf_16`` (0.291 to 0.183 ns at the slow corner), and left two trunk buffers that
+are already ``sg13g2_buf_16`` with 0.301 and 0.196 ns at gate clock pins, which sign-off's
+limit on the 5,951 register clock pins does not cover. ``signoff run --only
+clocks,slack,electrical`` on run 17: clock-pin slew 128.75 ps at worst, none over; setup
++0.2602 ns, hold +0.0306 ns; all three groups pass. A second partial run (placement,
+routing, antenna, power, IR drop, LVS) passed all but the antenna check: lane 5's net13947 at
+a ratio of 201.00 on Metal3 against 200, left by the eco rounds' single antenna repair. The
+first release build (run 18, a clean clone of 37563c4) had one net over the rule by
+``check_antennas`` after each eco round as well, and was stopped before its final stage;
+commit da08324 repeats the repair.
 
 Sign-off
 ========
 
-``signoff run signoff/ppr.toml --record`` on the final layout, started at 05:53 and ended at
-07:15 (DRC 4,866 s):
+``make signoff RECORD=1`` in the clean clone ran the flow from synthesis (started 08:56, final
+layout at 10:46) and then ``signoff run signoff/ppr.toml --record`` (10:47 to 12:30, DRC
+6,080 s, the machine shared with other runs), whose last lines read:
 
 ::
 
-    PASS  drc          3 of 3 items passed, 4866 s
+    PASS  drc          3 of 3 items passed, 6080 s
     PASS  goals        6 of 6 items passed, 0 s
-    PASS  faults       1 of 1 items passed, 63 s
-    FAIL  clocks       14 of 16 items passed, 242 s
-            fail slew/func/typ_1p20V_25C: 186.59 ps (at most 150), lanes[2].lane.lane_table.request_address[4]$_DFF_P_/CLK; 5 of 5951 pins over
-            fail slew/shift/typ_1p20V_25C: 186.59 ps (at most 150), lanes[2].lane.lane_table.request_address[4]$_DFF_P_/CLK; 5 of 5951 pins over
-    SIGNOFF FAIL ppr (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       1 of 1 items passed, 36 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... die_area_um2=2.2874e+06 ... power_mw=36.34 period_ns=8.3166 setup_slack_ns=0.26023 hold_slack_ns=0.030586 ...
+    SIGNOFF PASS ppr: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-Run 16 is therefore not signed off. Five clock pins of lane 2's SRAM request address registers
-see 186.6 ps of slew at the typical corner, against 150 ps. The item stands in
-``signoff/pending``, and its cause (the leaf that drives them) was not diagnosed in this
-session. Every other check passed, the goals (setup +0.2117 ns against +0.20, die area, clock
-power) and the fault that plants release 1.1's peak rule among them. ``--record`` wrote the
-run's figures to ``runs/signoff.csv``.
+Every group passed, the clocks group among them (clock-pin slew 128.75 ps at worst at the
+typical corner, none of the 5,951 pins over; port registers within 0.122 ns of the mean at the
+slow corner), and the goals: setup +0.2602 ns against +0.20, die area 2,287,400 um2, clock
+network 10.03 mW against 15. ``--record`` wrote the run's figures to ``runs/signoff.csv``.
 
 Timing from sign-off's own reports (worst slack, ns):
 
@@ -284,20 +332,21 @@ Timing from sign-off's own reports (worst slack, ns):
      - Hold, typical
      - Hold, fast
    * - ``func``
-     - +0.2117
+     - +0.2602
      - +0.1391
-     - +0.0716
-     - +0.0319
+     - +0.0715
+     - +0.0306
    * - ``shift``
-     - +23.165
-     - +0.1481
-     - +0.0905
-     - +0.0318
+     - +23.192
+     - +0.1448
+     - +0.0927
+     - +0.0306
 
-IR drop 0.08% (0.97 mV) on each rail. The mutants check set aside three mutants by its rule and
-kept one survivor, the MAC slot code without its reset, which ``make formal`` proves harmless.
+IR drop 0.081% (0.97 mV) on VDD and 0.077% (0.92 mV) on VSS. The mutants check set aside three
+mutants by its rule and kept one survivor, the MAC slot code without its reset, which
+``make formal`` proves harmless.
 
-The project's checks on the final layout, run beside sign-off:
+The project's checks on the final layout, run by ``make signoff`` after sign-off:
 
 ::
 
@@ -308,21 +357,54 @@ The project's checks on the final layout, run beside sign-off:
     PASS partial and idle power within the specification's shares of full load
     PASS release goals: full load below 38.09 mW, partial at most 44.0% and idle at most 14.0% of it
     PASS no TopMetal2 line within 5 um of a line over 5 um wide for more than 50 um
-    PASS utilization 56.25% is within 56% +- 2 points
+    PASS utilization 56.27% is within 56% +- 2 points
     spares: PASS, 45 of 45 clusters full, 855 spare cells, worst distance 196.7 um, 374 shared tie cells
     PASS every layer within its DC limit, worst 0.3561
-    PASS no antenna violation over what may stand (0 within 220)        (make antenna-strict)
-    PASS views agree on pins, the models on the layout's port timing, and the handed-off SDCs on
-         the flow's slacks at every corner                              (make views, 0.0 ps, 0.6 ps)
 
-``make formal`` ran again on the revision's RTL: both proofs pass and the controls fail as
-they must.
+``make antenna-strict`` in the same clone, beside sign-off:
+
+::
+
+    PASS no antenna violation over what may stand (0 within 220)
+
+``make views`` in the same clone, after ``make signoff``:
+
+::
+
+    pins: 580 signal and 2 supply pins in the LEF, 580 netlist port bits, 582 GDS labels
+    func SDC at slow: handed-off against the flow's, most apart 0.0 ps, within 1 ps
+    (the same 0.0 ps for both modes at every corner)
+    PASS views agree on pins, the models on the layout's port timing, and the handed-off SDCs on the flow's slacks at every corner
+
+The models' port arcs agree with timing on the layout within 0.7 ps (5 ps allowed).
+
+The release run (``signoff run signoff/ppr.toml --release`` in the same clone, with an output
+folder of its own, after ``make signoff RECORD=1`` had written ``runs/signoff.csv``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 707 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          10 of 10 items passed, 713 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 40 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ppr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Every other group passed as well. The build's own sign-off above ran the kit's deck with its
+extra rules (862 rules, 6,080 s) and passed; its output has no note that density went
+unchecked. The record check compared
+the run with the ``signoff.csv`` that the build wrote, which is the file committed beside this
+record.
+
+``make formal`` ran on the revision's RTL with run 16 (the RTL has not changed since): both
+proofs pass and the controls fail as they must.
 
 Not checked
 ===========
 
-- Run 16 is SIGNOFF FAIL on clock-pin slew (above); the release build must fix it first.
-- ``make signoff`` as one target, ``signoff run --release`` and the integration figures were not
-  run on this layout.
-- The spare flops' power counts only the buffers that serve nothing else. No crosstalk
-  analysis beyond sign-off's extraction was made.
+- The spare flops' power counts only the buffers that serve nothing else, and was measured on
+  run 16's layout. No crosstalk analysis beyond sign-off's extraction was made.
+- The clock pins of the 235 clock gates are not held to the 150 ps limit by sign-off or by a
+  check of ours (two trunk nets keep 0.30 and 0.20 ns at the slow corner at gate clock pins).

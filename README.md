@@ -19,33 +19,32 @@ rings mark the 45 spare-cell clusters.*
 
 | Release | Commit | Record | What it is |
 |---|---|---|---|
-| 2.0 | not yet released (development build of 2a198ca) | [runs/release-2.0.rst](runs/release-2.0.rst) | full-mask revision on release 1.1's outline, pins, SRAM places and grid: the inclusive peak threshold in the RTL, configuration writes decoded at capture, shared tie cells, 45 spare-cell clusters for metal-only fixes |
+| 2.0 | da08324 | [runs/release-2.0.rst](runs/release-2.0.rst) | full-mask revision on release 1.1's outline, pins, SRAM places and grid: the inclusive peak threshold in the RTL, configuration writes decoded at capture, shared tie cells, 45 spare-cell clusters for metal-only fixes |
 | 1.2 | c101b73 | [runs/release-1.2.rst](runs/release-1.2.rst) | the inclusive peak threshold as a functional ECO on release 1.1's layout. It removed 18 cells and placed fill in their sites, so it changes the base layers and needs a full mask set. Rebuilt from its own commit. |
 | 1.1 | 88569c3 | [runs/release-1.1.rst](runs/release-1.1.rst) | the lean clock tree on an outline sized again to 56% |
 | 1.0 | 78c221a | [runs/release-1.0.rst](runs/release-1.0.rst) | first signed-off layout, every clock buffer `sg13g2_buf_16` |
 
-Releases 1.0 to 1.2 were each built in a clean clone beside the locked limits with an empty
-build folder and passed `make signoff`, `make views` and `signoff run --release`; their records
-give those runs. Release 2.0's figures below come from a development build of commit 2a198ca
-(run 16, sign-off and the project's checks run side by side on the final layout); its release build, in a clean clone started early in a session, is still
-to be made. Runs are listed in [runs/](runs/README.rst).
+Each release was built in a clean clone of its commit beside the locked limits, with an empty
+build folder, and passed `make signoff`, `make views` and `signoff run --release`; its record
+gives those runs. Release 2.0's figures below come from its release build (run 20, commit
+da08324; later commits change documents only). Runs are listed in [runs/](runs/README.rst).
 
 ## Targets and results
 
-| Target (the specification's) | Limit | Release 1.2 (run 15, release build) | Release 2.0 (run 16, development build) |
+| Target (the specification's) | Limit | Release 1.2 (run 15, release build) | Release 2.0 (run 20, release build) |
 |---|---|---|---|
-| Compute clock, setup at slow, hold at slow, typical and fast, both modes | 8.3166 ns | setup +0.074 ns, hold +0.038 ns | setup +0.212 ns, hold +0.032 ns |
+| Compute clock, setup at slow, hold at slow, typical and fast, both modes | 8.3166 ns | setup +0.074 ns, hold +0.038 ns | setup +0.260 ns, hold +0.031 ns |
 | Fabric clock | 20 ns | met | met |
-| Port registers near the mean clock arrival | 0.5 ns | 0.193 ns | passes (0.148 ns at slow by `make clock-report`) |
-| Clock-pin slew at typical | 150 ps | 138 ps | **missed**: 186.6 ps at 5 of 5,951 clock pins (lane 2's SRAM request address registers) |
-| Scan shift | 25 MHz, full scan | 8 chains shift in order on the final netlist | 8 chains (836 x 5, 835 and 100 flops, spare flops included) shift in order on the final netlist |
+| Port registers near the mean clock arrival | 0.5 ns | 0.193 ns | 0.122 ns |
+| Clock-pin slew at typical | 150 ps | 138 ps | 128.8 ps (186.6 ps at five pins in the development build, run 16; fixed by sizing clock buffers on the routed wires) |
+| Scan shift | 25 MHz, full scan | 8 chains shift in order on the final netlist | 8 chains (836 x 6, 835 and 100 flops, spare flops included) shift in order on the final netlist |
 | Throughput | 3 channels per lane per crossing | 3.000 | 3.000 |
 | Latency, sample after the peak to trigger output | at most 15 cycles | 11 | 11 |
-| Placed cells | about 32,000 (estimate) | release 1.1's 37,099 less 18; 42,425 routed | 35,688 placed, spares left out (11.5% over); 41,068 routed, and 855 spare and spare tie cells apart |
-| Outline and utilization | 3:2, 56% | die 1,852.32 x 1,234.88 um, 56.12% | the same die and core, 56.25% |
-| Idle and partial power | at most 15% and 45% of full load | idle 8.1%, partial 39.7% | idle 9.8%, partial 41.3% |
+| Placed cells | about 32,000 (estimate) | release 1.1's 37,099 less 18; 42,425 routed | 35,688 placed, spares left out (11.5% over); 41,079 routed, and 855 spare and spare tie cells apart |
+| Outline and utilization | 3:2, 56% | die 1,852.32 x 1,234.88 um, 56.12% | the same die and core, 56.27% |
+| Idle and partial power | at most 15% and 45% of full load | idle 8.1%, partial 39.7% | idle 9.9%, partial 41.4% |
 | Flip-flops behind clock gates | at least 90% | 98.67% | 97.93% (45 spare flops count as ungated) |
-| Static IR drop | at most 2% per rail | 0.075% | 0.08% (0.97 mV) |
+| Static IR drop | at most 2% per rail | 0.075% | 0.081% (0.97 mV) |
 | Current density | technology LEF's DC limits | worst 0.396 of the limit | worst 0.356 of the limit |
 | TopMetal2 spacing beside wide lines | 5 um | closest 31.8 um | passes |
 | DRC, LVS, antennas, routing | clean | clean; stricter antenna deck nothing over 200 | clean (sign-off DRC, LVS, antennas, routing); stricter antenna deck nothing over 200 |
@@ -55,64 +54,66 @@ The release's own goals, on top of the specification's limits:
 
 | Goal | Release 1.2 | Release 2.0 |
 |---|---|---|
-| Setup at slow at least +0.20 ns (sign-off goal, new) | +0.074 ns | +0.212 ns |
+| Setup at slow at least +0.20 ns (sign-off goal, new) | +0.074 ns | +0.260 ns |
 | Die area at most 2,287,400 um2 (sign-off goal, new) | 2,287,400 um2 | 2,287,400 um2 |
-| Clock network, workload at typical, at most 15 mW (sign-off) | 9.56 mW | passes (sign-off goals); 10.0 mW by `make power` (typical, standard cells) |
-| Standard-cell power at slow, full load, below 38.09 mW | 28.76 mW | 29.25 mW |
-| Idle at most 14.0% and partial at most 44.0% of full load, at slow | 8.1%, 39.7% | 9.8%, 41.3% |
+| Clock network, workload at typical, at most 15 mW (sign-off) | 9.56 mW | 10.03 mW |
+| Standard-cell power at slow, full load, below 38.09 mW | 28.76 mW | 29.28 mW |
+| Idle at most 14.0% and partial at most 44.0% of full load, at slow | 8.1%, 39.7% | 9.9%, 41.4% |
 | Spare cells: every logic cell within 200 um (Manhattan) of a full cluster, about 1 to 2% of standard-cell area (`make spares`) | no spares | 45 clusters full, worst 196.7 um, 1.47% |
 | Shared tie cells: at most 8 pins within 100 um each (`make spares`) | 1,928 tie cells, one per pin | 374, largest fanout 8, farthest pin 69.0 um |
-| Configuration gate enables (`make config-paths`, worst of 108 gates) | +0.075 ns | +1.601 ns |
+| Configuration gate enables (`make config-paths`, worst of 108 gates) | +0.075 ns | +1.684 ns |
 
 ## What is closed and what is open
 
-Closed, in run 16 (release 2.0's development build) and CI:
+Closed, in run 20 (release 2.0's release build) and CI:
 
 - The revision's sources: the locked bench and cases are release 1.2's, and the four patches
   of release 1.2 rolled into the sources give them byte for byte. The register interface
   decodes configuration writes at capture, which takes the configuration gates' worst setup
-  from +0.075 ns to +1.601 ns (`make config-paths`). The bench, coverage and mutants pass in
+  from +0.075 ns to +1.684 ns (`make config-paths`). The bench, coverage and mutants pass in
   CI, and a fault that plants release 1.1's exclusive threshold is part of sign-off.
 - Spare cells: 45 clusters of 14 cells with their own ties, placed from the floorplan, on the
   clock tree and the scan chains, checked by `make spares` at placement (CI) and on the final
   layout. Shared tie cells: 374 in place of one per pin.
-- Layout on release 1.1's outline, pins, SRAM places and grid: sign-off at run 16 passed 29
-  checks, DRC, LVS, goals (setup +0.212 ns against +0.20, die area, clock power) and the fault
-  among them, with hold +0.032 ns. Every project
-  check passed on the final layout: scan shift through the eight chains, the four-state reset
-  simulation, reset paths, power and both ratios with the release goals, gate coverage 97.93%,
-  utilization 56.25%, current density (worst 0.356 of the limit), TopMetal2 spacing and
-  `make spares`. `make antenna-strict` finds nothing over 200, `make views` passes (SDCs 0.0 ps
-  from the flow's at every corner, models within 0.6 ps) and `make formal` proves again that
-  the two surviving mutants change no lane output.
+- Layout on release 1.1's outline, pins, SRAM places and grid, built in a clean clone of
+  commit da08324 with an empty build folder: `make signoff RECORD=1` gave SIGNOFF PASS on
+  `ppr` (30 checks, goals included: setup +0.260 ns against +0.20, die area, clock network
+  10.03 mW) with hold +0.031 ns, and every project check passed: scan shift through the eight
+  chains, the four-state reset simulation, reset paths, power and both ratios with the release
+  goals, gate coverage 97.93%, utilization 56.27%, current density (worst 0.356 of the
+  limit), TopMetal2 spacing and `make spares`. `make views` passes, `signoff run
+  signoff/ppr.toml --release` passes, and `make antenna-strict` finds nothing over 200.
+  `make formal` proves again that the two surviving mutants change no lane output (run 16;
+  the RTL has not changed since).
+- Clock-pin slew: the development build (run 16) had 186.6 ps at five register clock pins. The
+  tree builder had moved their clock gate across lane 2's SRAM, and the tree stage sized the
+  leaf on a placement estimate that crosses the SRAM. The routed repair now sizes clock buffers
+  on the extraction (the specification's section Clock tree); run 20's worst is 128.8 ps.
 - Releases 1.0 to 1.2 were each signed off in a release build, as their records give.
 
 Open:
 
-- **Run 16 is SIGNOFF FAIL on one check**: clock-pin slew at the typical corner is 186.6 ps at
-  5 of 5,951 clock pins (lane 2's SRAM request address registers) against the specification's
-  150 ps. It stands in `signoff/pending`; the cause is not yet diagnosed.
-- Release 2.0's release build has not been made: a clean clone of the release commit, beside
-  the lock and with an empty build folder, started early in a session, running `make signoff
-  RECORD=1`, `make views`, `signoff run signoff/ppr.toml --release` and `make ci`. Until then the
-  figures are run 16's, where sign-off and the project's checks ran side by side rather than
-  through `make signoff`.
-- Setup margin is +0.212 ns against the goal of +0.20 ns. The worst paths are now the peak
+- Setup margin is +0.260 ns against the goal of +0.20 ns. The worst paths are the peak
   decision and the table request decode into the SRAM request gates of lanes 2 and 4, and the
   register read-back into the bridge: decodes in the execute cycle into gates that the tree
   clocks early, like the configuration class before. The routed repair holds them, aiming at
-  +0.25 ns.
+  +0.25 ns; they are not fixed at their cause.
+- Two trunk nets of the tree keep 0.30 and 0.20 ns of slew at the slow corner at clock-gate
+  clock pins (lane 0's interpolation gate had 239 ps at the typical corner in run 16), since
+  their drivers are already `sg13g2_buf_16`. Sign-off's limit covers register clock pins, and
+  no constraint of ours limits slew on clock paths.
+- The tree builder moves clock gates away from where placement put them (229 of 235, one by
+  1,124 um). Holding them in place cost more balancing delay and hold buffers at the tree
+  stage and is not used; the moves stay.
 - The locked bench reads its cases under `build/eco/src/tests/cases`, a build folder of
   release 1.2's ECO. `make bench-cases` copies the committed cases there ahead of every bench
   run (CI, sign-off, power).
-- The integration notes say what release 2.0 changes for the chip, but their tables are still
-  release 1.2's, to be renewed from the release build.
 - Placed cells, spares left out, are 11.5% over the 32,000 estimate at the smallest filter
   length; no value of TAPS brings them within 10%.
-- Spare flops cost 0.35 mW at full load and 0.34 mW at idle (slow corner), and count as
-  ungated flops. Idle rose from 8.1% to 9.8% of full load.
-- Lane 2's register arrivals spread 0.286 ns at slow (0.485 ns in release 1.1), and the tree,
-  global route and routed repair added 1,482 hold buffers (1,469); neither was changed at its
+- Spare flops cost about 0.35 mW at full load and at idle (slow corner, run 16), and count as
+  ungated flops. Idle rose from 8.1% to 9.9% of full load.
+- Lane 2's register arrivals spread 0.258 ns at slow (0.485 ns in release 1.1), and the tree,
+  global route and routed repair added 1,491 hold buffers (1,469); neither was changed at its
   cause.
 - The SRAM's fast view is characterized at -55 C, the standard cells' at -40 C.
 - At a threshold of 0 an equality peak cannot occur, and a threshold of 16383 no longer turns
