@@ -168,7 +168,7 @@ transfer at a time.
 
 Every transfer that reaches the compute side, whether it ends OKAY or ERROR, takes wait states
 while the request and acknowledge cross their two-flop synchronizers. Their number depends on
-the phase between the clocks and is not bounded by a fixed figure. Measured on the RTL at the
+the phase between the clocks and is at most 8 at the rated clocks. Measured on the RTL at the
 nominal clocks, the counts are as follows, and they are not guaranteed:
 
 .. list-table::
@@ -213,7 +213,8 @@ A transfer gets ERROR in these cases:
 
 The compute side decides its ERROR cases when it executes the access, about three ``clk``
 edges after it sees the request, so the busy check of a table access uses LANE_ENABLE[L] and
-LANE_STATUS[L] as they are then.
+LANE_STATUS[L] as they are then. Every access, whatever its kind, is executed and has its
+ERROR decided at the same ``clk`` edge after its request arrives.
 
 Registers
 =========
@@ -370,7 +371,8 @@ Table lookup and interpolation. The SRAM contents are undefined at power-up. Wha
 does to them is given in the specification, section Transfers cut by a reset.
 
 A table is loaded by clearing LANE_ENABLE[L], reading LANE_STATUS until bit L is 0, writing
-the words and setting LANE_ENABLE[L] again.
+the words and setting LANE_ENABLE[L] again. A running lane starts its drain only at an
+accepted strobe, so the poll needs strobes (a compute reset also leaves every lane IDLE).
 
 Integration notes
 =================
@@ -381,7 +383,8 @@ Integration notes
 * ``ahb_hresetn`` is used without a synchronizer, so the AHB system must assert and release it
   on ``ahb_hclk``. ``rst_n`` may change at any time.
 * Both clocks must run during either reset, for at least the minimum lengths in the
-  specification, section Minimum lengths.
+  specification, section Minimum lengths. Outside the resets either clock may stop, and a
+  transfer in progress then completes once it runs again.
 * In functional use ``scan_en`` and ``test_mode`` are held low. For scan shift both clocks run
   at 25 MHz with ``scan_en`` and ``test_mode`` high, and the tables are not touched.
 * The 18 words of ``trig_data`` are valid together in the cycle in which ``trig_strobe`` is
@@ -397,8 +400,9 @@ Where requests meet
    * - Case
      - Outcome
    * - LANE_ENABLE write and an accepted strobe
-     - While strobes run, the write takes effect at one of the strobes inside the transfer's
-       window. A write that completed before a strobe's cycle applies to that strobe.
+     - While strobes run, the write takes effect at one of the strobes accepted between the
+       ``ahb_hclk`` edge that takes the transfer and the edge that ends it. A write that
+       completed before a strobe's cycle applies to that strobe.
    * - LANE_STATUS read and a lane state change
      - The read returns the state before or after the change.
    * - Table access and a LANE_ENABLE write
@@ -412,10 +416,12 @@ Where requests meet
        cycle in which the lane becomes IDLE gets OKAY or ERROR, so software polls
        LANE_STATUS first.
    * - Configuration write and a running lane
-     - Accepted and used at once. The channel's words for the first TAPS+1 strobes taken after
-       the write completes may mix old and new values. Other channels are not affected.
+     - Accepted and used at once. The channel's words loaded from the cycle in which the
+       transfer is taken up to those of the first TAPS+1 strobes taken after it completes may
+       mix old and new values. Other channels are not affected.
    * - Configuration write and an IDLE or draining lane
-     - Accepted, and used by the crossings that follow.
+     - Accepted, and used by the crossings that follow. The channel's words still in a
+       draining lane's pipeline may mix old and new values.
    * - Early strobe and the last accepted strobe
      - The early strobe is ignored, sets EARLY_STROBE, is not counted and gives no output
        load.
