@@ -20,7 +20,7 @@ SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RTL = $(wildcard rtl/*.sv)
 DESIGN_SETTINGS = flow/config.mk flow/ppr_func.sdc
 
-.PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-x timing-report clock-report scan-shift \
+.PHONY: all synth floorplan place cts route eco final early check-floorplan reset-paths reset-paths-bad-input reset-x timing-report clock-report scan-shift \
   gate-coverage cell-kinds formal power power-estimate current-density tm2-spacing antenna-strict utilization integration-figures views signoff ci \
   clean-flow picture spares config-paths bench-cases FORCE
 all: final
@@ -44,7 +44,7 @@ CHECK_INPUTS = flow/check_place.tcl flow/ppr_func.sdc flow/ppr_shift.sdc
 CTS_INPUTS = flow/cts.mk flow/post_cts.tcl flow/clock_common.tcl flow/clock_balance.tcl flow/clock_fanout.tcl \
   flow/clock_leaves.tcl flow/clock_sizing.tcl flow/clock_enables.tcl flow/sram_antenna.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_layers.tcl
-ECO_INPUTS = flow/eco.mk flow/extract.tcl flow/spef_corners.py flow/eco.tcl
+ECO_INPUTS = flow/eco.mk flow/extract.tcl flow/spef_corners.py flow/eco.tcl flow/reset_arcs.tcl
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS)))
@@ -130,17 +130,38 @@ check-floorplan: $(RESULTS)/3_place.checked
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --settings $(WORK)/settings.txt \
 	  $(addprefix --lef ,$(LEFS))
 
-# Timed assertion of the compute reset into clock-gate enables and SRAM pins, on the newest
-# database of a stage (REPORT_DB), through the flops' clear arcs
+# Timed assertion of the compute reset into clock-gate enables and SRAM pins, through the flops'
+# clear arcs, setup and hold at each corner in a session of its own, on the newest database of a
+# stage (REPORT_DB). A database with its clock tree needs its extraction (RESET_SPEF, % for the
+# corner); a placed one is timed with ideal clocks and placement parasitics. RESET_SDC names
+# another SDC, and RESET_LOG another folder for the logs.
 REPORT_DB ?= $(RESULTS)/3_place.odb
+RESET_SPEF ?=
+RESET_SDC ?= flow/ppr_func.sdc
+RESET_LOG ?= $(CHECK_WORK)
 reset-paths:
-	mkdir -p $(CHECK_WORK)
-	WORK=$(CHECK_WORK) ODB=$(REPORT_DB) PLATFORM_DIR=$(PLATFORM) SRAM_LEF=$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
-	  SRAM_SLOW_LIB=$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-	  SRAM_FAST_LIB=$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
-	  openroad -no_init -exit scripts/reset_paths.tcl > $(CHECK_WORK)/reset_paths.log 2>&1 \
-	  || { grep -E '^(FAIL|max|min|reset)' $(CHECK_WORK)/reset_paths.log; exit 1; }
-	grep -E '^(max|min|reset)' $(CHECK_WORK)/reset_paths.log
+	mkdir -p $(RESET_LOG)
+	status=0; for corner in slow fast; do \
+	  CORNER=$$corner WORK=$(RESET_LOG) ODB=$(REPORT_DB) SDC=$(RESET_SDC) $(if $(RESET_SPEF),SPEF=$(subst %,$$corner,$(RESET_SPEF))) \
+	    PLATFORM_DIR=$(PLATFORM) SRAM_DIR=$(SRAM_VIEWS) \
+	    openroad -no_init -exit scripts/reset_paths.tcl > $(RESET_LOG)/reset_paths_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|corner|setup|hold|reset)' $(RESET_LOG)/reset_paths_$$corner.log \
+	    || { echo "FAIL no result at $$corner"; status=1; }; \
+	done; \
+	echo "reset paths: $$(test $$status -eq 0 && echo PASS || echo FAIL)"; exit $$status
+
+# The reset-path check on a bad input, which it must fail: the placed database against a
+# copy of the functional SDC whose clk period is cut to 3 ns
+reset-paths-bad-input:
+	mkdir -p $(CHECK_WORK)/reset_bad
+	sed 's/-name clk -period 8.3166/-name clk -period 3.0/' flow/ppr_func.sdc > $(CHECK_WORK)/reset_bad/short.sdc
+	grep -q -- '-name clk -period 3.0 ' $(CHECK_WORK)/reset_bad/short.sdc
+	if $(MAKE) --no-print-directory reset-paths REPORT_DB=$(RESULTS)/3_place.odb RESET_SDC=$(CHECK_WORK)/reset_bad/short.sdc \
+	  RESET_LOG=$(CHECK_WORK)/reset_bad > $(CHECK_WORK)/reset_bad/check.log 2>&1; then \
+	  echo "FAIL the reset-path check passed a 3 ns clk"; exit 1; fi
+	grep -q '^FAIL setup at slow: ' $(CHECK_WORK)/reset_bad/check.log \
+	  || { echo "FAIL the reset-path check failed a 3 ns clk without a setup miss"; exit 1; }
+	echo "PASS the reset-path check fails a 3 ns clk ($$(grep -m1 '^setup at slow: reset' $(CHECK_WORK)/reset_bad/check.log))"
 
 # Four-state simulation in Icarus with the kit's SRAM and clock-gate models, in which no output
 # may be unknown after the resets
@@ -228,7 +249,7 @@ OWN_CHECKS = scan-shift gate-coverage reset-x reset-paths power current-density 
 signoff: final bench-cases
 	status=0; \
 	signoff run signoff/ppr.toml $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) REPORT_DB=$(FINAL_DB) RESET_SPEF=$(CHECK_RESULTS)/$(CHECK_SPEF)_%.spef || status=1; \
 	exit $$status
 
 # Spare cells of a saved database (REPORT_DB) by kind and cluster, their ties and loads, and the
@@ -331,6 +352,8 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) reset-paths REPORT_DB=$(RESULTS)/3_place.odb
+	$(MAKE) reset-paths-bad-input
 	$(MAKE) spares REPORT_DB=$(RESULTS)/3_place.odb
 
 clean-flow:

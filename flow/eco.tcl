@@ -3,7 +3,8 @@
 # Global-route parasitics miss the detours and layer changes of the detailed routes, so the
 # routed design is repaired for slew, capacitance, setup and hold against its extraction
 # (flow/extract.tcl), and only the nets whose pins were added, resized or moved are routed
-# again. A second round (ECO_ROUND 2) repairs the result against its own extraction, by
+# again. Setup includes the compute reset's assertion into clock-gate enables and SRAM pins
+# (flow/reset_arcs.tcl). A second round (ECO_ROUND 2) repairs the result against its own extraction, by
 # resizing for setup, because the nets that the first round makes have no extraction while it
 # repairs. ECO_INPUT and ECO_OUTPUT name the databases.
 
@@ -11,6 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
+source $::env(FLOW_SCRIPTS)/reset_arcs.tcl
 set first_round [expr {$::env(ECO_ROUND) == 1}]
 
 foreach corner {slow fast} {
