@@ -471,3 +471,26 @@ buffered no spare or tie net, and no chain ended on a spare.
        specification's section Clock tree). Holding the gates in place during the tree was
        tried at the tree stage and not used.
      - release 2.0 build: sign-off's clocks check
+
+.. list-table:: Release 2.1, found by checks after release 2.0
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C4
+     - ``make reset-paths`` timed every database with ideal clocks and placement parasitics, so
+       on the routed layout each clock pin switched at time zero. Timed with the tree and the
+       extraction, release 2.0's layout misses three enables at the slow corner, by up to
+       0.322 ns. The reset net was a chain of ``sg13g2_buf_1`` and ``buf_2`` that no repair
+       timed, since OpenSTA leaves the clear arcs out, while the first-level gates are clocked
+       about 2 ns before the reset's source.
+     - high
+     - The check times a database with its tree on propagated clocks and its extraction, one
+       corner in a session, setup and hold at both corners, and fails on a 3 ns clk in CI. The
+       routed repair times the reset's assertion into enables and SRAM pins
+       (``flow/reset_arcs.tcl``).
+     - release 2.1 build: ``make reset-paths`` in ``make signoff``

@@ -487,7 +487,10 @@ HTRANS[0], HBURST, HPROT and HMASTLOCK are not ports, a burst is served as singl
 and only 32-bit transfers (``ahb_hsize`` 3'b010) are accepted. ``ahb_hready`` is the bus's
 HREADY and ``ahb_hreadyout`` the slave's own. ``ahb_haddr`` is the byte address in the
 block's 32 KB window. The number of wait states depends on the phase between the clocks and
-is at most 8 at the rated clocks, so nothing in the interconnect may count on a fixed number.
+is at most 9 at the rated clocks, so nothing in the interconnect may count on a fixed number.
+A transfer that follows another takes up to two more than one after an idle bus, and a table
+access takes one more wherever the two crossings of the handshake take 1.78 ns or more
+together, as the layout's do at the slow corner.
 ``ahb_hresetn`` is used without a synchronizer, as given under Resets.
 
 The six ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros are inside the block. Their BIST port is

@@ -168,8 +168,9 @@ transfer at a time.
 
 Every transfer that reaches the compute side, whether it ends OKAY or ERROR, takes wait states
 while the request and acknowledge cross their two-flop synchronizers. Their number depends on
-the phase between the clocks and is at most 8 at the rated clocks. Measured on the RTL at the
-nominal clocks, the counts are as follows, and they are not guaranteed:
+the phase between the clocks and is at most 9 at the rated clocks. Measured on the RTL at the
+nominal clocks, a transfer that follows an idle bus takes these counts, and they are not
+guaranteed:
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +178,10 @@ nominal clocks, the counts are as follows, and they are not guaranteed:
    * - Transfer
      - Wait states
      - Followed by
-   * - OKAY
+   * - OKAY, register
+     - 5
+     - one OKAY cycle
+   * - OKAY, table word
      - 6
      - one OKAY cycle
    * - ERROR decided on the compute side

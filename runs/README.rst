@@ -197,6 +197,22 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 0
      - 0 (sign-off DRC)
      - 41,079 cells and 855 spare cells, 56.27%; power 41.4% and 9.9%; clock network 10.03 mW; clock-pin slew 128.8 ps; SIGNOFF PASS with the release bars
+   * - `21, release 2.1 <release-2.1.rst>`_
+     - routed repair timing the reset's assertion, a clean clone of commit dd9e915
+     - GDS, own checks; sign-off not ended at this commit
+     - +0.284 / 0 (flow's extraction); reset paths +0.336 at slow
+     - +0.030 (flow's extraction); reset paths +1.190 at fast
+     - 0
+     - not run to the end
+     - 16 cells resized in the first eco round against 7 in run 22
+   * - `22 <release-2.0.rst>`_
+     - release 2.0's layout built again: run 21's routed stage, commit e88fead's routed repair
+     - GDS, ``make reset-paths`` with the extraction
+     - +0.260 (flow's extraction); reset paths -0.322 at slow, three enables
+     - +0.031; reset paths +1.193 at fast
+     - 0
+     - not run
+     - equal to run 20 by ``make spares``, ``make utilization`` and ``make config-paths``
 
 Pictures are in img/, drawn with ``make picture``.
 
@@ -211,4 +227,6 @@ follow its clock-pin slew failure: run 17 tried the fix on run 16's routed datab
 the first release build, stopped for an antenna violation, and run 19, the antenna fix tried on
 run 16's routed database at 7 threads, was stopped after its first eco round (no net over the
 rule) to free the machine. Run 20 is release 2.0's build, the run of record for level ``ppr``:
-its figures are in ``signoff.csv``.
+its figures are in ``signoff.csv``. Run 21 is release 2.1's build, and run 22 release 2.0's
+layout built again from run 21's routed stage, on which the reset-path check was first run
+with the clock tree and the extraction.

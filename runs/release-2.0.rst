@@ -401,6 +401,35 @@ record.
 ``make formal`` ran on the revision's RTL with run 16 (the RTL has not changed since): both
 proofs pass and the controls fail as they must.
 
+Reset paths on the final layout
+===============================
+
+The reset-path check in run 20's ``make signoff`` timed the routed layout with ideal clocks
+and placement parasitics, and its ``reset paths: 0 failures`` above says nothing of the
+layout. Release 2.0's final layout was therefore built again (run 22: run 21's routed stage,
+whose inputs are release 2.0's, with commit e88fead's routed repair, on 8 threads) and equals
+run 20's by ``make spares`` (718,296 um2 of standard cells, worst distance 196.7 um), ``make
+utilization`` (56.27%) and ``make config-paths`` (worst setup +0.260 ns, configuration gates
++1.684 ns). ``make reset-paths`` of commit dd9e915 on it, with propagated clocks and the
+extraction of each corner, one corner a session:
+
+::
+
+    setup at slow: reset reaches 105 of 1171 enable and SRAM pins, 3 missed
+    setup at slow: worst +0.373 ns at the SRAM clock gates (6 of 6), -0.322 ns at clock-gate enables (105), none reached at SRAM pins
+    FAIL setup at slow: lanes[0].lane.interp.data_gate.gate_cell/GATE slack -0.322 ns
+    FAIL setup at slow: lanes[0].out_gate.gate_cell/GATE slack -0.197 ns
+    FAIL setup at slow: lanes[3].lane.interp.data_gate.gate_cell/GATE slack -0.176 ns
+    hold at slow: worst +4.407 ns at the SRAM clock gates (6 of 6), +3.047 ns at clock-gate enables (105), none reached at SRAM pins
+    setup at fast: worst +5.127 ns at the SRAM clock gates (6 of 6), +4.822 ns at clock-gate enables (105), none reached at SRAM pins
+    hold at fast: worst +1.745 ns at the SRAM clock gates (6 of 6), +1.193 ns at clock-gate enables (105), none reached at SRAM pins
+    reset paths: FAIL
+
+Release 2.0's layout thus misses the reset's assertion at three clock-gate enables at the
+slow corner, by up to 0.322 ns: lane 0's and lane 3's interpolation data gates and lane 0's
+output-word gate. The SRAM clock gates meet it (+0.373 ns). Release 2.1 mends it
+(`release-2.1.rst <release-2.1.rst>`_).
+
 Not checked
 ===========
 

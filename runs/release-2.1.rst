@@ -1,0 +1,138 @@
+======================================================
+Release 2.1: the compute reset's assertion on the tree
+======================================================
+
+Release 2.1 is release 2.0 with a routed repair that times the compute reset's assertion into
+the clock-gate enables and SRAM pins, and a reset-path check that times the layout with its
+clock tree and extraction. RTL, floorplan, placement, tree and routing stages are release
+2.0's; only the routed repair (``flow/eco.tcl`` with ``flow/reset_arcs.tcl``) differs. Release
+2.1 is commit dd9e915. Its build, run 21, was made in a clean clone of that commit in the
+project's workspace, beside the locked limits, with an empty build folder, on 8 threads:
+``make signoff RECORD=1`` (synthesis to GDS, sign-off and the project's checks). The figures
+below are run 21's unless the text names another run.
+
+What changed against release 2.0
+================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why
+   * - ``make reset-paths`` times a database with its clock tree on propagated clocks and the
+       extraction of each corner, one corner in a session, setup and hold at both corners
+       (``scripts/reset_paths.tcl``, ``RESET_SPEF`` from ``make signoff``)
+     - It read the SDC with ideal clocks and estimated placement parasitics on every database,
+       so on the routed layout each clock pin switched at time zero. It fails where the
+       database has its tree and no extraction is given, or the other way round.
+       ``make reset-paths-bad-input`` (in CI) runs it on the placed database with a 3 ns
+       ``clk`` and fails unless it fails with a setup miss.
+   * - the routed repair times the reset's assertion (``flow/reset_arcs.tcl``)
+     - OpenSTA leaves the flops' clear arcs out, so no repair saw these paths. With the arcs
+       on, the paths through a clear pin into register data pins and outputs are cut, since
+       those registers and outputs take their reset value during the reset. Design review
+       C4.
+
+The miss and its cause
+======================
+
+Release 2.0's layout, built again as run 22 (section Reset paths on the final layout of
+`release-2.0.rst <release-2.0.rst>`_), misses the reset's assertion at three enables at the
+slow corner, by up to 0.322 ns. On the tree stage of these inputs, with placement parasitics,
+eleven enables missed by up to 0.591 ns; the worst path there:
+
+::
+
+    4.080   clock network delay (propagated) at reset_sync.second_stage
+    4.489 v reset_sync.second_stage$_DFF_P_/Q
+    4.814 v _32093_/Y (sg13g2_nor2_1, the test-mode bypass)
+    5.241 ... 8.314   seven buffers place9388 to place9374 (sg13g2_buf_2 and buf_1, fanout 6 to 8, slews to 0.673 ns)
+    8.687 v load_pipe[10]$_DFF_PN0_/Q (clear to output)
+    9.853 v lanes[1].out_gate.gate_cell/GATE
+    9.262   required: the gate's clock at 1.447 ns, a period, less uncertainty and setup
+   -0.591   slack
+
+The reset's source is clocked at the mean insertion delay, its net was a chain of buffers that
+placement's fanout repair built and no timing repair sized, and the first-level gates are
+clocked about 2.6 ns before it. One ``repair_timing`` on that tree stage with the reset's
+assertion timed (``flow/reset_arcs.tcl``) took the worst of these paths to +0.27 ns by
+resizing eight cells.
+
+The routed repair
+=================
+
+The eco stage's first round now sees the reset's paths on the routed extraction (worst
+-0.283 ns, total -0.705 ns, against -0.280 and -0.302 in run 22, where they were not timed):
+
+::
+
+    run 21, round 1: 19 endpoints with setup violations; Resized 16 instances; 30 hold buffers; 365 nets to route again; 3 antenna repairs, 0 nets break an antenna rule
+    run 22, round 1:  6 endpoints with setup violations; Resized  7 instances; 30 hold buffers; 333 nets to route again; 2 antenna repairs, 0 nets break an antenna rule
+    run 21, round 2: worst slack max 0.281, min 0.024; 1 driver sized for its limit; 3 hold buffers; 18 nets to route again
+    run 22, round 2: worst slack max 0.258, min 0.024; 2 hold buffers; 12 nets to route again
+
+The flow's timing report after the routed repair (functional mode, no clear arcs): setup
++0.284 ns at slow, hold +0.030 ns at fast (run 22: +0.260 and +0.031).
+
+Reset paths
+===========
+
+``make reset-paths`` on run 21's final layout with its extraction:
+
+::
+
+    setup at slow: reset reaches 105 of 1171 enable and SRAM pins, 0 missed
+    setup at slow: worst +0.594 ns at the SRAM clock gates (6 of 6), +0.336 ns at clock-gate enables (105), none reached at SRAM pins
+    hold at slow: worst +4.379 ns at the SRAM clock gates (6 of 6), +3.038 ns at clock-gate enables (105), none reached at SRAM pins
+    setup at fast: worst +5.192 ns at the SRAM clock gates (6 of 6), +4.993 ns at clock-gate enables (105), none reached at SRAM pins
+    hold at fast: worst +1.736 ns at the SRAM clock gates (6 of 6), +1.190 ns at clock-gate enables (105), none reached at SRAM pins
+    reset paths: PASS
+
+On the placed database, in CI, the check times ideal clocks (worst setup +1.747 ns at slow,
+SRAM clock gates +2.362 ns, hold +0.868 ns at fast), and ``make reset-paths-bad-input``
+reads:
+
+::
+
+    PASS the reset-path check fails a 3 ns clk (setup at slow: reset reaches 105 of 1171 enable and SRAM pins, 105 missed)
+
+Handshake crossings
+===================
+
+The interface's bound on wait states rests on the delay of the handshake's two crossings. On
+run 21's final layout, from the launching flop's clock pin to the capturing flop's D pin, with
+that flop's setup time and the clock skew of the round trip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - request into ``request_sync``
+     - acknowledge into ``acknowledge_sync``
+     - skew, fabric and compute
+     - total
+   * - slow
+     - 0.600 + 0.369 ns
+     - 0.546 + 0.365 ns
+     - -0.017 and -0.027 ns
+     - 1.836 ns
+   * - typical
+     - 0.364 + 0.225 ns
+     - 0.335 + 0.211 ns
+     - -0.010 and -0.020 ns
+     - 1.105 ns
+
+At the rated clocks a table access keeps its RTL count while the total stays below
+60 - 7 x 8.3166 = 1.784 ns, and a register access below 40 - 4 x 8.3166 = 6.734 ns.
+
+Sign-off
+========
+
+``make signoff RECORD=1`` reached the layout at 00:43 and ``signoff run`` had passed lock,
+design, size, structure, bench, placement, coverage, crossings, antenna, parasitics,
+electrical, slack, corners and macros when this record was written; DRC, LVS and the rest had
+not ended, nor had ``make views`` and ``signoff run --release``. Release 2.1 is therefore not
+signed off at this commit. The project's checks, run in the same clone beside sign-off on the
+final layout, passed so far: scan shift through the eight chains, gate coverage 97.93%, the
+four-state reset simulation and the reset paths.

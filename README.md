@@ -19,6 +19,7 @@ rings mark the 45 spare-cell clusters.*
 
 | Release | Commit | Record | What it is |
 |---|---|---|---|
+| 2.1 | dd9e915 | [runs/release-2.1.rst](runs/release-2.1.rst) | release 2.0 with the routed repair timing the compute reset's assertion into clock-gate enables, which release 2.0's layout misses at three enables (section below); built as run 21, its own checks passed; its sign-off had not ended at this commit, so it is not signed off |
 | 2.0 | da08324 | [runs/release-2.0.rst](runs/release-2.0.rst) | full-mask revision on release 1.1's outline, pins, SRAM places and grid: the inclusive peak threshold in the RTL, configuration writes decoded at capture, shared tie cells, 45 spare-cell clusters for metal-only fixes |
 | 1.2 | c101b73 | [runs/release-1.2.rst](runs/release-1.2.rst) | the inclusive peak threshold as a functional ECO on release 1.1's layout. It removed 18 cells and placed fill in their sites, so it changes the base layers and needs a full mask set. Rebuilt from its own commit. |
 | 1.1 | 88569c3 | [runs/release-1.1.rst](runs/release-1.1.rst) | the lean clock tree on an outline sized again to 56% |
@@ -26,7 +27,7 @@ rings mark the 45 spare-cell clusters.*
 
 Each release was built in a clean clone of its commit beside the locked limits, with an empty
 build folder, and passed `make signoff`, `make views` and `signoff run --release`; its record
-gives those runs. Release 2.0's figures below come from its release build (run 20, commit
+gives those runs. Release 2.1 was built so in run 21, but its `make signoff`, `make views` and `signoff run --release` had not ended at this commit, and it is not signed off. Release 2.0's figures below come from its release build (run 20, commit
 da08324; later commits change documents only). Runs are listed in [runs/](runs/README.rst).
 
 ## Targets and results
@@ -79,8 +80,8 @@ Closed, in run 20 (release 2.0's release build) and CI:
   commit da08324 with an empty build folder: `make signoff RECORD=1` gave SIGNOFF PASS on
   `ppr` (30 checks, goals included: setup +0.260 ns against +0.20, die area, clock network
   10.03 mW) with hold +0.031 ns, and every project check passed: scan shift through the eight
-  chains, the four-state reset simulation, reset paths, power and both ratios with the release
-  goals, gate coverage 97.93%, utilization 56.27%, current density (worst 0.356 of the
+  chains, the four-state reset simulation, the reset-path check as it then stood (ideal
+  clocks and placement parasitics), power and both ratios with the release goals, gate coverage 97.93%, utilization 56.27%, current density (worst 0.356 of the
   limit), TopMetal2 spacing and `make spares`. `make views` passes, `signoff run
   signoff/ppr.toml --release` passes, and `make antenna-strict` finds nothing over 200.
   `make formal` proves again that the two surviving mutants change no lane output (run 16;
@@ -93,6 +94,11 @@ Closed, in run 20 (release 2.0's release build) and CI:
 
 Open:
 
+- Release 2.0's layout misses the compute reset's assertion at three clock-gate enables at the
+  slow corner, by up to 0.322 ns (lane 0's and lane 3's interpolation data gates, lane 0's
+  output-word gate), timed with its clock tree and extraction (`make reset-paths`, run 22, its
+  layout built again); the SRAM clock gates meet it at +0.373 ns and hold is met. The reset
+  net was a chain of `sg13g2_buf_1` and `buf_2` that no repair timed. Release 2.1 mends it.
 - Setup margin is +0.260 ns against the goal of +0.20 ns. The worst paths are the peak
   decision and the table request decode into the SRAM request gates of lanes 2 and 4, and the
   register read-back into the bridge: decodes in the execute cycle into gates that the tree
@@ -130,14 +136,15 @@ Python 3.11 with pytest, docutils and NumPy, and the IHP SG13G2 PDK in `$PDK_ROO
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model and script tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `signoff run --early`, the floorplan and scan check and `make spares` on the placed layout |
+| `make ci` | the test command: model and script tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `signoff run --early`, the floorplan and scan check, `make reset-paths` on the placed layout and on a bad input, and `make spares` on the placed layout |
 | `make signoff` | rebuilds every stage that is out of date, runs `signoff run signoff/ppr.toml` and the project's checks below on the final layout, and fails if any of them fails (`RECORD=1` renews `runs/signoff.csv`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one flow stage each, from the saved database before it; `eco` repairs the routed design against its extraction; `CLOCK_TREE=full` builds release 1.0's clock tree instead of the lean one |
 | `make spares` | spare cells by kind and cluster, their ties and loads, the shared tie cells, and the distance from every logic cell to the nearest full cluster (`REPORT_DB=`) |
 | `make config-paths` | setup into every configuration word's gate enable, the reset into the threshold-word gates, and the three worst setup paths (`CONFIG_DB=`, `CONFIG_SPEF=`) |
 | `make power` | full, partial and idle power of the bench runs on the routed database, both ratios, the clock network's part, and the release goals |
 | `make power-estimate` | the same figures on an unrouted database (`ESTIMATE_DB=`) with parasitics estimated from the placement |
-| `make scan-shift`, `make gate-coverage`, `make reset-x`, `make reset-paths` | shift through every chain on a netlist, the share of gated flops, the four-state reset simulation, the timed assertion of the compute reset (`REPORT_DB=`) |
+| `make scan-shift`, `make gate-coverage`, `make reset-x` | shift through every chain on a netlist, the share of gated flops, the four-state reset simulation (`REPORT_DB=`) |
+| `make reset-paths`, `make reset-paths-bad-input` | the timed assertion of the compute reset into clock-gate enables and SRAM pins, setup and hold at slow and fast (`REPORT_DB=`, and `RESET_SPEF=` with `%` for the corner on a database with its clock tree); the same check on the placed layout with a 3 ns clk, which it must fail |
 | `make utilization`, `make tm2-spacing`, `make current-density` | utilization of the final layout, TopMetal2 spacing on the GDS, current density from sign-off's IR results |
 | `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for each mode and corner, power activity) and their check |
 | `make clock-report` | clock arrival by group of registers at the slow and fast corners, and the port registers' distance from the mean |
