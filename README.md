@@ -36,6 +36,7 @@ da08324; later commits change documents only). Runs are listed in [runs/](runs/R
 |---|---|---|---|
 | Compute clock, setup at slow, hold at slow, typical and fast, both modes | 8.3166 ns | setup +0.074 ns, hold +0.038 ns | setup +0.260 ns, hold +0.031 ns |
 | Fabric clock | 20 ns | met | met |
+| Compute reset's assertion into clock-gate enables and SRAM pins, setup and hold at slow and fast, on the tree and the extraction (`make reset-paths`) | met | not timed on the layout | misses three enables at slow, worst -0.322 ns (run 22, the layout built again); SRAM clock gates +0.373 ns; hold +1.193 ns at fast. Release 2.1 (run 21): setup +0.336 ns at slow, SRAM clock gates +0.594 ns, hold +1.190 ns at fast |
 | Port registers near the mean clock arrival | 0.5 ns | 0.193 ns | 0.122 ns |
 | Clock-pin slew at typical | 150 ps | 138 ps | 128.8 ps (186.6 ps at five pins in the development build, run 16; fixed by sizing clock buffers on the routed wires) |
 | Scan shift | 25 MHz, full scan | 8 chains shift in order on the final netlist | 8 chains (836 x 6, 835 and 100 flops, spare flops included) shift in order on the final netlist |
