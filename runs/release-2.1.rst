@@ -129,10 +129,28 @@ At the rated clocks a table access keeps its RTL count while the total stays bel
 Sign-off
 ========
 
-``make signoff RECORD=1`` reached the layout at 00:43 and ``signoff run`` had passed lock,
+``make signoff RECORD=1`` reached the layout at 00:43. ``signoff run`` had passed lock,
 design, size, structure, bench, placement, coverage, crossings, antenna, parasitics,
-electrical, slack, corners and macros when this record was written; DRC, LVS and the rest had
-not ended, nor had ``make views`` and ``signoff run --release``. Release 2.1 is therefore not
-signed off at this commit. The project's checks, run in the same clone beside sign-off on the
-final layout, passed so far: scan shift through the eight chains, gate coverage 97.93%, the
-four-state reset simulation and the reset paths.
+electrical, slack, corners, macros, mutants, ir, rtl and lvs, and DRC's extra rules were still
+running when this record was written, so release 2.1 is not signed off at this commit and
+``signoff run --release`` was not run. The project's checks, run in the same clone beside
+sign-off on the final layout, all passed:
+
+::
+
+    PASS 8 chains shift at 40 ns
+    PASS 97.93% of flip-flops are gated, at least 90% required
+    reset-x: PASS (fault none, 704 clk and 293 hclk cycles checked)
+    reset paths: PASS
+    full     workload     98.67%    29.277    35.025
+    partial  partial      98.67%    12.113    14.491    41.4%    45%  PASS
+    idle     idle         98.67%     2.897     3.484     9.9%    15%  PASS
+    PASS release goals: full load below 38.09 mW, partial at most 44.0% and idle at most 14.0% of it
+    PASS no TopMetal2 line within 5 um of a line over 5 um wide for more than 50 um
+    PASS utilization 56.27% is within 56% +- 2 points
+    spares: PASS, 45 of 45 clusters full, 855 spare cells, worst distance 196.7 um, 374 shared tie cells
+    PASS every layer within its DC limit, worst 0.3569
+
+``make views`` passed (handed-off SDCs 0.0 ps from the flow's at every corner and mode), and
+``make antenna-strict`` found nothing over 200. ``make config-paths``: configuration gates
+worst +1.694 ns, worst setup +0.284 ns (lane 2's table request gate).
