@@ -27,7 +27,7 @@ rings mark the 45 spare-cell clusters.*
 
 Each release was built in a clean clone of its commit beside the locked limits, with an empty
 build folder, and passed `make signoff`, `make views` and `signoff run --release`; its record
-gives those runs. Release 2.1 was built so in run 21, but its `make signoff`, `make views` and `signoff run --release` had not ended at this commit, and it is not signed off. Release 2.0's figures below come from its release build (run 20, commit
+gives those runs. Release 2.1 was built so in run 21, and its project checks and `make views` pass, but its sign-off had not ended at this commit, and it is not signed off. Release 2.0's figures below come from its release build (run 20, commit
 da08324; later commits change documents only). Runs are listed in [runs/](runs/README.rst).
 
 ## Targets and results
