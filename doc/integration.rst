@@ -14,6 +14,12 @@ layout and its sign-off at level ``ppr``, except where the text names another re
 arrivals, reference registers and port windows from the final layout and sign-off output of the
 current build, so that the tables can be renewed from a later run.
 
+Release 2.1 (commit dd9e915) differs from release 2.0 only in the routed repair, which resized
+16 cells in its first round, against 7, so that the compute reset's assertion meets its timing
+(specification, section Compute reset). Outline, pins, supply straps and SRAM places are the
+same, and the chip takes release 2.1's views. The tables below were not renewed from release
+2.1's build.
+
 Release 2.0
 ===========
 

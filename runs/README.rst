@@ -199,11 +199,11 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 41,079 cells and 855 spare cells, 56.27%; power 41.4% and 9.9%; clock network 10.03 mW; clock-pin slew 128.8 ps; SIGNOFF PASS with the release bars
    * - `21, release 2.1 <release-2.1.rst>`_
      - routed repair timing the reset's assertion, a clean clone of commit dd9e915
-     - GDS, own checks; sign-off not ended at this commit
-     - +0.284 / 0 (flow's extraction); reset paths +0.336 at slow
-     - +0.030 (flow's extraction); reset paths +1.190 at fast
+     - GDS, own checks, views, ``--release`` (SIGNOFF PASS); the full sign-off's extra DRC rules not ended at this commit
+     - +0.284 / 0 (sign-off, release run); reset paths +0.336 at slow
+     - +0.030 (sign-off, release run); reset paths +1.190 at fast
      - 0
-     - not run to the end
+     - 0 (release run's DRC, without the kit's extra rules)
      - 16 cells resized in the first eco round against 7 in run 22
    * - `22 <release-2.0.rst>`_
      - release 2.0's layout built again: run 21's routed stage, commit e88fead's routed repair

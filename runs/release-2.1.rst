@@ -8,7 +8,8 @@ clock tree and extraction. RTL, floorplan, placement, tree and routing stages ar
 2.0's; only the routed repair (``flow/eco.tcl`` with ``flow/reset_arcs.tcl``) differs. Release
 2.1 is commit dd9e915. Its build, run 21, was made in a clean clone of that commit in the
 project's workspace, beside the locked limits, with an empty build folder, on 8 threads:
-``make signoff RECORD=1`` (synthesis to GDS, sign-off and the project's checks). The figures
+``make signoff RECORD=1`` (synthesis to GDS, sign-off and the project's checks), with the
+project's checks, ``make views`` and ``signoff run --release`` beside its sign-off. The figures
 below are run 21's unless the text names another run.
 
 What changed against release 2.0
@@ -129,12 +130,62 @@ At the rated clocks a table access keeps its RTL count while the total stays bel
 Sign-off
 ========
 
-``make signoff RECORD=1`` reached the layout at 00:43. ``signoff run`` had passed lock,
-design, size, structure, bench, placement, coverage, crossings, antenna, parasitics,
-electrical, slack, corners, macros, mutants, ir, rtl and lvs, and DRC's extra rules were still
-running when this record was written, so release 2.1 is not signed off at this commit and
-``signoff run --release`` was not run. The project's checks, run in the same clone beside
-sign-off on the final layout, all passed:
+The release run (``signoff run signoff/ppr.toml --release`` in the same clone, with an output
+folder of its own, started beside the build's own sign-off once the project's checks had
+passed):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 15 s
+    PASS  structure    6 of 6 items passed, 48 s
+    PASS  bench        16 of 16 items passed, 67 s
+    PASS  placement    3 of 3 items passed, 78 s
+    PASS  crossings    9 of 9 items passed, 109 s
+    PASS  antenna      1 of 1 items passed, 109 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  grid         7 of 7 items passed, 142 s
+    PASS  parasitics   3 of 3 items passed, 159 s
+    PASS  electrical   19 of 19 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 167 s
+    PASS  slack        42 of 42 items passed, 170 s
+    PASS  corners      12 of 12 items passed, 172 s
+    PASS  macros       7 of 7 items passed, 173 s
+    PASS  constrained  19 of 19 items passed, 385 s
+    PASS  clocks       16 of 16 items passed, 385 s
+    PASS  exceptions   3 of 3 items passed, 386 s
+    PASS  sdc          21 of 21 items passed, 388 s
+    PASS  gatesim      24 of 24 items passed, 496 s
+    PASS  power        4 of 4 items passed, 504 s
+    PASS  routing      6 of 6 items passed, 548 s
+    PASS  mutants      2 of 2 items passed, 585 s
+    PASS  ir           2 of 2 items passed, 616 s
+    PASS  rtl          6 of 6 items passed, 658 s
+    PASS  lvs          10 of 10 items passed, 921 s
+    PASS  drc          3 of 3 items passed, 974 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 50 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ppr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Figures of the release run: setup +0.2836 ns at slow, hold +0.0302 ns at fast (functional
+mode; +0.1391 at slow, +0.0716 at typical), clock-pin slew 128.74 ps at typical, port registers
+within 0.124 ns of the mean at slow, IR drop 0.0805% (0.966 mV), clock network 10.03 mW. Its record check compared run 21 with the ``signoff.csv`` of run 20, the file
+committed when it ran, and every figure lay within 2% (20 of 20).
+
+The build's own sign-off (``make signoff RECORD=1``) reached the layout at 00:43 and had passed
+lock, design, size, structure, bench, placement, coverage, crossings, antenna, parasitics,
+electrical, slack, corners, macros, mutants, ir, rtl and lvs; at 02:21 its DRC was still in the
+kit's extra rules (two of six parts, 83 minutes in), and this record was written then. Its
+result, and the ``runs/signoff.csv`` that it renews, are not part of this commit.
+
+The project's checks, run in the same clone beside sign-off on the final layout, all passed:
 
 ::
 
