@@ -74,12 +74,14 @@ Closed, in run 21 (release 2.1's release build), run 20 (release 2.0's) and CI:
 - The compute reset's assertion: `make reset-paths` times a layout with its clock tree and
   extraction, setup and hold at slow and fast, and fails on a bad input in CI. Release 2.0's
   layout misses it at three enables (run 22), so release 2.1 replaces release 2.0. Release
-  2.1's routed repair times these paths, and its build in a clean clone of commit dd9e915 with
-  an empty build folder gave SIGNOFF PASS on `ppr` with `signoff run signoff/ppr.toml --release` (31 checks, goals included; the kit's extra DRC rules are not part of it) (setup +0.284 ns against the goal of +0.20, die
-  area, clock network 10.03 mW) with hold +0.030 ns, and every project check passed: scan shift, gate coverage 97.93%, the
-  four-state reset simulation, reset paths (+0.336 ns at slow, +1.190 ns hold at fast), power
-  with the release goals, utilization 56.27%, current density 0.357, TopMetal2 spacing and
-  `make spares`. `make views` passes and `make antenna-strict` finds nothing over 200. `make signoff RECORD=1`, whose sign-off adds the kit's extra DRC rules and renews `runs/signoff.csv`, had passed every group up to LVS and was still in those rules at this commit, so `runs/signoff.csv` is still run 20's; the release run compared run 21 with it, every figure within 2%.
+  2.1's routed repair times these paths. Its build in a clean clone of commit dd9e915 with an
+  empty build folder gave SIGNOFF PASS on `ppr` with `signoff run signoff/ppr.toml --release`
+  (31 checks, goals included: setup +0.284 ns against +0.20, die area, clock network
+  10.03 mW; hold +0.030 ns), whose DRC leaves out the kit's extra rules. Every project check
+  passed: scan shift, gate coverage 97.93%, the four-state reset simulation, reset paths
+  (+0.336 ns setup at slow, +1.190 ns hold at fast), power with the release goals,
+  utilization 56.27%, current density 0.357, TopMetal2 spacing and `make spares`. `make
+  views` passes and `make antenna-strict` finds nothing over 200.
 - The revision's sources: the locked bench and cases are release 1.2's, and the four patches
   of release 1.2 rolled into the sources give them byte for byte. The register interface
   decodes configuration writes at capture, which takes the configuration gates' worst setup
@@ -88,13 +90,14 @@ Closed, in run 21 (release 2.1's release build), run 20 (release 2.0's) and CI:
 - Spare cells: 45 clusters of 14 cells with their own ties, placed from the floorplan, on the
   clock tree and the scan chains, checked by `make spares` at placement (CI) and on the final
   layout. Shared tie cells: 374 in place of one per pin.
-- Layout on release 1.1's outline, pins, SRAM places and grid, built in a clean clone of
-  commit da08324 with an empty build folder: `make signoff RECORD=1` gave SIGNOFF PASS on
+- Release 2.0's layout on release 1.1's outline, pins, SRAM places and grid, built in a clean
+  clone of commit da08324 with an empty build folder: `make signoff RECORD=1` gave SIGNOFF PASS on
   `ppr` (30 checks, goals included: setup +0.260 ns against +0.20, die area, clock network
   10.03 mW) with hold +0.031 ns, and every project check passed: scan shift through the eight
   chains, the four-state reset simulation, the reset-path check as it then stood (ideal
-  clocks and placement parasitics), power and both ratios with the release goals, gate coverage 97.93%, utilization 56.27%, current density (worst 0.356 of the
-  limit), TopMetal2 spacing and `make spares`. `make views` passes, `signoff run
+  clocks and placement parasitics), power and both ratios with the release goals, gate
+  coverage 97.93%, utilization 56.27%, current density (worst 0.356 of the limit), TopMetal2
+  spacing and `make spares`. `make views` passes, `signoff run
   signoff/ppr.toml --release` passes, and `make antenna-strict` finds nothing over 200.
   `make formal` proves again that the two surviving mutants change no lane output (run 16;
   the RTL has not changed since).
