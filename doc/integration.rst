@@ -8,17 +8,24 @@ signal pins on all four edges and its supply pins on TopMetal2. These notes give
 needs around it. The ports, registers and bus behaviour are in the interface document, and the
 function, timing budget and resets in the specification.
 
-Every figure below comes from the build of release 2.0 (commit da08324), that is its final
+Every figure below comes from the build of release 2.1 (commit dd9e915), that is its final
 layout and its sign-off at level ``ppr``, except where the text names another release.
 ``make integration-figures`` prints the outline, pins, straps, strap currents, IR share, clock
 arrivals, reference registers and port windows from the final layout and sign-off output of the
 current build, so that the tables can be renewed from a later run.
 
-Release 2.1 (commit dd9e915) differs from release 2.0 only in the routed repair, which resized
-16 cells in its first round, against 7, so that the compute reset's assertion meets its timing
-(specification, section Compute reset). Outline, pins, supply straps and SRAM places are the
-same, and the chip takes release 2.1's views. The tables below were not renewed from release
-2.1's build.
+Release 2.1
+===========
+
+Release 2.1 differs from release 2.0 only in the last timing repair on the routed layout, which
+now also times the compute reset's assertion into the clock-gate enables (specification,
+section Compute reset). It resized 16 cells in its first round, where release 2.0's resized 7.
+The die, core, pins, supply straps, SRAM places, function, register map and bus behaviour are
+release 2.0's. The netlist, GDS, SPEF, Liberty models and SDCs change, and so does the ``clk``
+reference register of the port delays at every corner, so the chip must take release 2.1's
+views. The tables below are renewed with ``make integration-figures`` from release 2.1's build.
+Against release 2.0 the mean clock arrivals differ by up to 3 ps, one strap current by 1 uA
+and the drop on VSS by 0.01 mV, while the outline, pins, straps and port windows are the same.
 
 Release 2.0
 ===========
@@ -34,8 +41,7 @@ it captures them, which moves its worst setup path elsewhere. The netlist, GDS, 
 abstract (pin antenna areas), Liberty models, SDCs, power and clock arrivals therefore all
 change, and the chip must take release 2.0's views. The scan chains hold the spare flops, so
 the chain lengths change (eight chains of 836 x 6, 835 and 100 flops at placement, chain 7 on
-``ahb_hclk``). The tables below give release 2.0's figures, renewed with ``make integration-figures``
-from its build. The outline, pins and straps are release 1.1's and 1.2's unchanged.
+``ahb_hclk``). The outline, pins and straps are release 1.1's and 1.2's unchanged.
 
 Release 1.2
 ===========
@@ -57,7 +63,7 @@ The SDCs now come as one file per mode and corner (section Hand-off views).
 Outline and pins
 ================
 
-.. list-table:: Outline of release 2.0
+.. list-table:: Outline of release 2.1
    :header-rows: 1
 
    * - Item
@@ -77,14 +83,14 @@ Release 1.0 had a die of 1,891.20 x 1,260.80 um. Release 1.1 kept the core's sou
 corner, the SRAM columns and the strap heights, but its pins kept only their edges and order.
 They were spread over the shorter core, so most of them moved, and only the AHB pins on the
 north edge and bit 0 of ``adc_data`` and ``trig_data`` stayed where they were in release 1.0.
-Releases 1.2 and 2.0 keep release 1.1's outline and pins unchanged.
+Releases 1.2, 2.0 and 2.1 keep release 1.1's outline and pins unchanged.
 
 Every signal pin touches the die edge. Pins on the south and north edges are Metal2 shapes of
 0.2 x 1.0 um, and pins on the east and west edges are Metal3 shapes of 1.0 x 0.2 um. Positions
 along the edge are pin centres, measured from the die's lower left corner (x on the south and
 north edges, y on the east and west edges).
 
-.. list-table:: Signal pins (release 2.0)
+.. list-table:: Signal pins (release 2.1)
    :header-rows: 1
 
    * - Pins
@@ -204,7 +210,7 @@ The supply pins are the block's TopMetal2 straps. They run horizontally across t
 from the west edge to the east edge, and VDD and VSS alternate with 31.8 um between
 neighbouring straps.
 
-.. list-table:: Supply straps on TopMetal2 (release 2.0)
+.. list-table:: Supply straps on TopMetal2 (release 2.1)
    :header-rows: 1
 
    * - Net
@@ -241,7 +247,7 @@ current in that solution. The VDD straps add up to 30.28 mA and the VSS straps t
 which is 36.3 mW at 1.2 V. The south half of the block, with the lane front ends, draws most of
 it.
 
-.. list-table:: Current of each strap, workload at the typical corner (release 2.0)
+.. list-table:: Current of each strap, workload at the typical corner (release 2.1)
    :header-rows: 1
 
    * - VDD strap, y (um)
@@ -273,7 +279,7 @@ it.
      - 414.28
      - 3.320
    * - 527.68
-     - 3.564
+     - 3.565
      - 489.88
      - 3.378
    * - 603.28
@@ -317,8 +323,8 @@ it.
      - total
      - 30.28
 
-Of the 2% static IR drop allowed per rail, the block uses 0.97 mV (0.081%) on VDD and 0.92 mV
-(0.077%) on VSS, measured from the TopMetal2 straps. That is 4.0% of the budget. The remaining
+Of the 2% static IR drop allowed per rail, the block uses 0.97 mV (0.081%) on VDD and 0.91 mV
+(0.076%) on VSS, measured from the TopMetal2 straps. That is 4.0% of the budget. The remaining
 1.919% (23.0 mV at 1.2 V) is left for the chip grid, and the chip grid's own drop up to the
 strap ends must fit in it.
 
@@ -339,20 +345,20 @@ mean time whatever its gate depth (specification, section Clock tree). The inser
 sign-off's mean clock arrival over the registers of each clock (SRAMs and clock gates left
 out), each register taken midway between its early and late arrival.
 
-.. list-table:: Insertion delay, mean clock arrival at the registers (release 2.0, sign-off)
+.. list-table:: Insertion delay, mean clock arrival at the registers (release 2.1, sign-off)
    :header-rows: 1
 
    * - Corner
      - ``clk`` (ns)
      - ``ahb_hclk`` (ns)
    * - slow, 1.08 V, 125 C
-     - 3.711
+     - 3.714
      - 0.910
    * - typical, 1.20 V, 25 C
-     - 2.282
+     - 2.284
      - 0.563
    * - fast, 1.32 V, -40 C
-     - 1.482
+     - 1.483
      - 0.370
 
 The port budgets of the specification (section Timing budget) count from this mean arrival and
@@ -363,7 +369,7 @@ ADC and trigger registers are clocked together with the block's registers. In a 
 the block's ``clk`` pin is a sink with this insertion delay. Counted from the clock edge at the
 block's pin, the ports may change only in the following windows:
 
-.. list-table:: Port windows after the clock edge at the block's clock pin (release 2.0)
+.. list-table:: Port windows after the clock edge at the block's clock pin (release 2.1)
    :header-rows: 1
 
    * - Ports
@@ -408,8 +414,8 @@ registers can break hold inside the block unless its own path delay covers the l
 synchronizer's first flop, with no hold check. In the ``shift`` mode every port has an
 external delay of 10 ns in the 40 ns period, on the clock of its side.
 
-The port registers sit close to the mean. In release 2.0, at the slow corner, each ``clk``
-port register reaches its clock within 0.121 ns of the mean and each ``ahb_hclk`` port register
+The port registers sit close to the mean. In release 2.1, at the slow corner, each ``clk``
+port register reaches its clock within 0.123 ns of the mean and each ``ahb_hclk`` port register
 within 0.041 ns (``make clock-report``), against the 0.5 ns and 0.6 ns that sign-off allows.
 The block's own timing of the ports includes these offsets (``clk`` output setup slack
 +2.60 ns at the slow corner, from sign-off).
@@ -454,7 +460,7 @@ Scan
 The design has full scan in eight chains, stitched after placement. Each chain runs on one
 clock and one edge, so it needs no lockup latch.
 
-.. list-table:: Scan chains (release 2.0, ``make scan-shift`` on the final netlist)
+.. list-table:: Scan chains (release 2.1, ``make scan-shift`` on the final netlist)
    :header-rows: 1
 
    * - Chains
@@ -477,8 +483,8 @@ clock and one edge, so it needs no lockup latch.
 The chains hold the 45 spare flops (44 on ``clk``, one on ``ahb_hclk``) with the others.
 
 For shift, both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode`` at 1. In release
-2.0 every chain shifts in order at 40 ns on the final netlist, and the shift mode meets setup
-with +23.19 ns at the slow corner and hold with +0.031 ns at the fast corner. ``scan_en`` is the
+2.1 every chain shifts in order at 40 ns on the final netlist, and the shift mode meets setup
+with +23.21 ns at the slow corner and hold with +0.030 ns at the fast corner. ``scan_en`` is the
 TE input of every clock gate and holds the SRAMs disabled, so shifting never touches the tables.
 ``test_mode`` bypasses the compute reset synchronizer, so that ``rst_n`` drives the flops'
 resets directly. Capture (``scan_en`` low, ``test_mode`` high) is not timed as a mode of its
@@ -521,7 +527,7 @@ the supply pins, so the chip routes nothing over the block.
 Hand-off views
 ==============
 
-``make views`` builds the hand-off views of release 2.0's final layout into ``build/views``.
+``make views`` builds the hand-off views of release 2.1's final layout into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +615,7 @@ else. Every port delay keeps the number of its budget (``-max 3.3`` on ``adc_dat
 example) and names the clock pin of its reference register with ``-reference_pin``. Both modes
 name the same registers at a corner, and sign-off's session of that corner picks them too.
 
-.. list-table:: Reference registers of the port delays and the SDCs of each corner (release 2.0)
+.. list-table:: Reference registers of the port delays and the SDCs of each corner (release 2.1)
    :header-rows: 1
 
    * - Corner
@@ -617,15 +623,15 @@ name the same registers at a corner, and sign-off's session of that corner picks
      - ``ahb_hclk``
      - SDCs
    * - slow, 1.08 V, 125 C
-     - ``lanes[1].lane.lane_table.table_capture$_DFF_PN0_``
+     - ``lanes[0].lane.lane_config.slot[1].t2_word[9]$_DFF_PN0_``
      - ``bridge.access_wdata[27]$_DFF_P_``
      - ``ppr_func_slow_1p08V_125C.sdc``, ``ppr_shift_slow_1p08V_125C.sdc``
    * - typical, 1.20 V, 25 C
-     - ``reset_sync.first_stage$_DFF_P_``
+     - ``lanes[4].lane.interp.ram_code[2]$_DFF_PN0_``
      - ``bridge.access_wdata[27]$_DFF_P_``
      - ``ppr_func_typ_1p20V_25C.sdc``, ``ppr_shift_typ_1p20V_25C.sdc``
    * - fast, 1.32 V, -40 C
-     - ``lanes[1].lane.lane_config.slot[1].t1_word[9]$_DFF_PN0_``
+     - ``lanes[1].lane.lane_config.slot[2].coeff_word[14]$_DFF_PN0_``
      - ``bridge.access_wdata[24]$_DFF_P_``
      - ``ppr_func_fast_1p32V_m40C.sdc``, ``ppr_shift_fast_1p32V_m40C.sdc``
 
@@ -634,9 +640,9 @@ clock at the reference register, and each corner's tree has its own register nea
 mean, so a file timed at another corner shifts the port delays by the difference between the
 two registers' arrivals there. Release 1.1's SDCs were written at the slow corner only, and on
 its layout these files timed at the typical and fast corners gave slacks up to 3.8 ps and
-19.7 ps away from the flow's SDC. The ``clk`` registers have also changed since release 1.1 (at the slow
-corner it was ``lanes[2].lane.lane_config.slot[0].pedestal_word[2]$_DFF_PN0_``), so the SDCs
-must be taken again with the netlist.
+19.7 ps away from the flow's SDC. The ``clk`` registers change with every layout (at the slow corner release
+2.0 used ``lanes[1].lane.lane_table.table_capture$_DFF_PN0_``), so the SDCs must be taken
+again with the netlist.
 
 The check of the views compares pin names and directions across the LEF, the Liberty files,
 the netlist and the GDS labels, and compares the Liberty arcs with timing on the layout, which
@@ -645,5 +651,5 @@ corner's extraction twice, once with the flow's SDC and once with the handed-off
 corner. The worst setup and hold slack through every port and the worst slack of every check
 (setup, hold, recovery, removal and output checks) on each clock must agree within 1 ps, which
 is well above the rounding of ``write_sdc`` to 0.1 ps, and a corner without both sets of slacks
-fails. On release 2.0 all six files agree with the flow's SDCs to 0.0 ps, and the models'
-port arcs with timing on the layout within 0.7 ps.
+fails. On release 2.1 all six files agree with the flow's SDCs to 0.0 ps, and the models'
+port arcs with timing on the layout within 0.6 ps.

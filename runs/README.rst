@@ -199,11 +199,11 @@ over the core. Power is the slow-corner share of full load for partial load and 
      - 41,079 cells and 855 spare cells, 56.27%; power 41.4% and 9.9%; clock network 10.03 mW; clock-pin slew 128.8 ps; SIGNOFF PASS with the release bars
    * - `21, release 2.1 <release-2.1.rst>`_
      - routed repair timing the reset's assertion, a clean clone of commit dd9e915
-     - GDS, own checks, views, ``--release`` (SIGNOFF PASS); the full sign-off's extra DRC rules not ended at this commit
-     - +0.284 / 0 (sign-off, release run); reset paths +0.336 at slow
-     - +0.030 (sign-off, release run); reset paths +1.190 at fast
+     - GDS, full sign-off (SIGNOFF PASS, the kit's extra DRC rules included), own checks, views, ``--release`` (SIGNOFF PASS)
+     - +0.284 / 0 (sign-off); reset paths +0.336 at slow
+     - +0.030 (sign-off); reset paths +1.190 at fast
      - 0
-     - 0 (release run's DRC, without the kit's extra rules)
+     - 0 (sign-off's DRC with the kit's extra rules)
      - 16 cells resized in the first eco round against 7 in run 22
    * - `22 <release-2.0.rst>`_
      - release 2.0's layout built again: run 21's routed stage, commit e88fead's routed repair
@@ -226,7 +226,7 @@ clean clone that rebuilt release 1.1 as well. Run 16 is release 2.0's developmen
 follow its clock-pin slew failure: run 17 tried the fix on run 16's routed database, run 18 was
 the first release build, stopped for an antenna violation, and run 19, the antenna fix tried on
 run 16's routed database at 7 threads, was stopped after its first eco round (no net over the
-rule) to free the machine. Run 20 is release 2.0's build, the run of record for level ``ppr``:
-its figures are in ``signoff.csv``. Run 21 is release 2.1's build, and run 22 release 2.0's
+rule) to free the machine. Run 20 is release 2.0's build. Run 21 is release 2.1's build, the
+run of record for level ``ppr``: its figures are in ``signoff.csv``. Run 22 is release 2.0's
 layout built again from run 21's routed stage, on which the reset-path check was first run
 with the clock tree and the extraction.

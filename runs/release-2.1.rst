@@ -180,12 +180,32 @@ within 0.124 ns of the mean at slow, IR drop 0.0805% (0.966 mV), clock network 1
 committed when it ran, and every figure lay within 2% (20 of 20).
 
 The build's own sign-off (``make signoff RECORD=1``) reached the layout at 00:43 and had passed
-lock, design, size, structure, bench, placement, coverage, crossings, antenna, parasitics,
-electrical, slack, corners, macros, mutants, ir, rtl and lvs; at 02:21 its DRC was still in the
-kit's extra rules (two of six parts, 83 minutes in), and this record was written then. Its
-result, and the ``runs/signoff.csv`` that it renews, are not part of this commit.
+every group up to LVS when it was stopped at 02:37, with its DRC in the kit's extra rules. It
+was run again to its end in the same clone on the same final layout (02:53 to 05:33, alone on
+the machine), and gave SIGNOFF PASS with the extra rules:
 
-The project's checks, run in the same clone beside sign-off on the final layout, all passed:
+::
+
+    PASS  lvs          10 of 10 items passed, 863 s
+    PASS  drc          3 of 3 items passed, 8898 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 38 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every group before LVS passed as in the release run (mutants: two survivors, the MAC slot
+code of lane 3 and a filter history register of lane 2 without their resets, both kinds that
+``make formal`` proves harmless; two mutants set aside by the check's rule). Of the DRC's six
+parts of extra rules, the one holding the latch-up rules (LU) took about 140 minutes on one
+thread.
+``runs/signoff.csv`` is this run's: against run 20, setup 0.283579 ns for 0.260235, hold
+0.030212 ns for 0.030586, cell area 718,332 um2 for 718,296, power 36.3399 mW for 36.3401.
+
+The project's checks, run by ``make signoff`` after sign-off and once before beside it, all
+passed with the same figures both times:
 
 ::
 
@@ -204,4 +224,7 @@ The project's checks, run in the same clone beside sign-off on the final layout,
 
 ``make views`` passed (handed-off SDCs 0.0 ps from the flow's at every corner and mode), and
 ``make antenna-strict`` found nothing over 200. ``make config-paths``: configuration gates
-worst +1.694 ns, worst setup +0.284 ns (lane 2's table request gate).
+worst +1.694 ns, worst setup +0.284 ns (lane 2's table request gate). ``make clock-report``:
+``clk`` port registers within 0.123 ns of the mean at slow (mean 3.713 ns), ``ahb_hclk`` within
+0.041 ns. ``make integration-figures`` on the full sign-off's output gave the same figures as on
+the release run's, and the integration notes' tables are renewed from it.

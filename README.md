@@ -19,18 +19,16 @@ rings mark the 45 spare-cell clusters.*
 
 | Release | Commit | Record | What it is |
 |---|---|---|---|
-| 2.1 | dd9e915 | [runs/release-2.1.rst](runs/release-2.1.rst) | release 2.0 with the routed repair timing the compute reset's assertion into clock-gate enables, which release 2.0's layout misses at three enables (section below); built as run 21 and passed the release run (SIGNOFF PASS); the full sign-off's run of the kit's extra DRC rules had not ended at this commit |
+| 2.1 | dd9e915 | [runs/release-2.1.rst](runs/release-2.1.rst) | release 2.0 with the routed repair timing the compute reset's assertion into clock-gate enables, which release 2.0's layout misses at three enables (section below); built as run 21 |
 | 2.0 | da08324 | [runs/release-2.0.rst](runs/release-2.0.rst) | full-mask revision on release 1.1's outline, pins, SRAM places and grid: the inclusive peak threshold in the RTL, configuration writes decoded at capture, shared tie cells, 45 spare-cell clusters for metal-only fixes |
 | 1.2 | c101b73 | [runs/release-1.2.rst](runs/release-1.2.rst) | the inclusive peak threshold as a functional ECO on release 1.1's layout. It removed 18 cells and placed fill in their sites, so it changes the base layers and needs a full mask set. Rebuilt from its own commit. |
 | 1.1 | 88569c3 | [runs/release-1.1.rst](runs/release-1.1.rst) | the lean clock tree on an outline sized again to 56% |
 | 1.0 | 78c221a | [runs/release-1.0.rst](runs/release-1.0.rst) | first signed-off layout, every clock buffer `sg13g2_buf_16` |
 
 Each release was built in a clean clone of its commit beside the locked limits, with an empty
-build folder, and releases 1.0 to 2.0 passed `make signoff`, `make views` and `signoff run
---release`; release 2.1 passed its project checks, `make views` and `signoff run --release`,
-while its `make signoff` was still in the kit's extra DRC rules at this commit. Each record gives
-those runs. Release 2.1's figures below come from its release build (run 21, commit dd9e915;
-later commits change documents only), release 2.0's from run 20. Runs are listed in [runs/](runs/README.rst).
+build folder, and passed `make signoff`, `make views` and `signoff run --release`. Each record
+gives those runs. Release 2.1's figures below come from its release build (run 21, commit
+dd9e915; later commits change documents only), release 2.0's from run 20. Runs are listed in [runs/](runs/README.rst).
 
 ## Targets and results
 
@@ -51,7 +49,7 @@ later commits change documents only), release 2.0's from run 20. Runs are listed
 | Static IR drop | at most 2% per rail | 0.081% (0.97 mV) | 0.081% (0.97 mV) |
 | Current density | technology LEF's DC limits | worst 0.356 of the limit | worst 0.357 of the limit |
 | TopMetal2 spacing beside wide lines | 5 um | passes | passes |
-| DRC, LVS, antennas, routing | clean | clean (sign-off DRC, LVS, antennas, routing); stricter antenna deck nothing over 200 | clean (sign-off DRC, LVS, antennas, routing) |
+| DRC, LVS, antennas, routing | clean | clean (sign-off DRC, LVS, antennas, routing); stricter antenna deck nothing over 200 | clean (sign-off DRC with the kit's extra rules, LVS, antennas, routing); stricter antenna deck nothing over 200 |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass | pass: bench, coverage, mutants (one survivor, the MAC slot code without its reset, which `make formal` proves harmless), gate-level simulation, equivalence | pass |
 
 The release's own goals, on top of the specification's limits:
@@ -69,19 +67,20 @@ The release's own goals, on top of the specification's limits:
 
 ## What is closed and what is open
 
-Closed, in run 21 (release 2.1's release build), run 20 (release 2.0's) and CI:
+Closed, in run 21 (release 2.1's build), run 20 (release 2.0's) and CI:
 
 - The compute reset's assertion: `make reset-paths` times a layout with its clock tree and
   extraction, setup and hold at slow and fast, and fails on a bad input in CI. Release 2.0's
   layout misses it at three enables (run 22), so release 2.1 replaces release 2.0. Release
   2.1's routed repair times these paths. Its build in a clean clone of commit dd9e915 with an
-  empty build folder gave SIGNOFF PASS on `ppr` with `signoff run signoff/ppr.toml --release`
-  (31 checks, goals included: setup +0.284 ns against +0.20, die area, clock network
-  10.03 mW; hold +0.030 ns), whose DRC leaves out the kit's extra rules. Every project check
-  passed: scan shift, gate coverage 97.93%, the four-state reset simulation, reset paths
-  (+0.336 ns setup at slow, +1.190 ns hold at fast), power with the release goals,
-  utilization 56.27%, current density 0.357, TopMetal2 spacing and `make spares`. `make
-  views` passes and `make antenna-strict` finds nothing over 200.
+  empty build folder gave SIGNOFF PASS on `ppr` with `make signoff RECORD=1` (30 checks,
+  goals included, DRC with the kit's extra rules: setup +0.284 ns against +0.20, die area,
+  clock network 10.03 mW; hold +0.030 ns) and with `signoff run signoff/ppr.toml --release`
+  (31 checks, the record within 2% of run 20's). Every project check passed: scan shift, gate
+  coverage 97.93%, the four-state reset simulation, reset paths (+0.336 ns setup at slow,
+  +1.190 ns hold at fast), power with the release goals, utilization 56.27%, current density
+  0.357, TopMetal2 spacing and `make spares`. `make views` passes and `make antenna-strict`
+  finds nothing over 200. The integration notes' tables are renewed from this build.
 - The revision's sources: the locked bench and cases are release 1.2's, and the four patches
   of release 1.2 rolled into the sources give them byte for byte. The register interface
   decodes configuration writes at capture, which takes the configuration gates' worst setup
@@ -109,10 +108,6 @@ Closed, in run 21 (release 2.1's release build), run 20 (release 2.0's) and CI:
 
 Open:
 
-- Release 2.1's full sign-off: `make signoff RECORD=1` in run 21 passed every group up to LVS,
-  and its DRC was still in the kit's extra rules when this commit was made; its verdict on those
-  rules and the renewed `runs/signoff.csv` are missing. The release run, without those rules,
-  passed.
 - Setup margin is +0.284 ns (release 2.1) against the goal of +0.20 ns. The worst paths are the peak
   decision and the table request decode into the SRAM request gates of lanes 2 and 4, and the
   register read-back into the bridge: decodes in the execute cycle into gates that the tree
